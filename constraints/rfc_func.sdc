@@ -37,11 +37,18 @@ set_output_delay {*}$core -max 450 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
 # core_clk: test ports
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# Chains 0 to 14 hold core_clk flops; chain 15 holds the fabric_clk flops, so its ports take the fabric budget below.
+set core_chains {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_chains $chain
+}
+set core_scan_in [get_ports [lmap chain $core_chains {string cat scan_in\[ $chain \]}]]
+set core_scan_out [get_ports [lmap chain $core_chains {string cat scan_out\[ $chain \]}]]
+set test_inputs [concat [get_ports {scan_en test_mode}] $core_scan_in]
 set_input_delay {*}$core -max 400 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 450 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 
 # core_clk: reset
 # core_rst_n is asserted asynchronously and reaches only the synchronizer here, so it has no clocked budget. Its delay
@@ -57,6 +64,13 @@ set_input_delay {*}$fabric -max 1250 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# fabric_clk: scan chain 15, with the stream budget of the core chains
+set fabric_scan [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric -max 400 $fabric_scan
+set_input_delay {*}$fabric -min 0 $fabric_scan
+set_output_delay {*}$fabric -max 450 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 
 # crossings
 # The two clocks are asynchronous. The settings request and the held settings cross to core_clk, the acknowledge and

@@ -38,11 +38,18 @@ set_output_delay {*}$core -min 0 $stream_outputs
 
 # core_clk: scan ports and reset
 # The tester drives core_rst_n in step with the shift clock, so here it is timed like the other inputs.
-set test_inputs [get_ports {scan_en test_mode scan_in[*] core_rst_n}]
+# Chains 0 to 14 hold core_clk flops; chain 15 holds the fabric_clk flops, so its ports take the fabric budget below.
+set core_chains {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_chains $chain
+}
+set core_scan_in [get_ports [lmap chain $core_chains {string cat scan_in\[ $chain \]}]]
+set core_scan_out [get_ports [lmap chain $core_chains {string cat scan_out\[ $chain \]}]]
+set test_inputs [concat [get_ports {scan_en test_mode core_rst_n}] $core_scan_in]
 set_input_delay {*}$core -max 400 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 450 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 
 # fabric_clk: AHB-Lite and reset
 set fabric [at_mean_arrival fabric_clk]
@@ -52,6 +59,13 @@ set_input_delay {*}$fabric -max 1250 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# fabric_clk: scan chain 15, with the stream budget of the core chains
+set fabric_scan [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric -max 400 $fabric_scan
+set_input_delay {*}$fabric -min 0 $fabric_scan
+set_output_delay {*}$fabric -max 450 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 
 # crossings
 # The clocks stay asynchronous in shift, as in functional mode. The settings request and the held settings cross to

@@ -21,6 +21,8 @@ export MACRO_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_L
 export MACRO_CLOCK_PIN ?= clk
 export MACRO_CLOCK_LEAD_MIN ?= 60
 export HOLD_MARGIN ?= 5
+export ROUTE_HOLD_MARGIN ?= 25
+export ECO_HOLD_MARGIN ?= 10
 export SETUP_REPAIR_TNS ?= 0
 export CTS_SDC := $(abspath $(SDC))
 
@@ -36,16 +38,17 @@ STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-.PHONY: scan cts route final gds clock-report route-image
+.PHONY: scan cts route eco final gds clock-report route-image
 
 scan: $(PHYSICAL_DIR)/3_4_scan.odb
 cts: $(PHYSICAL_DIR)/4_cts.odb
 route: $(PHYSICAL_DIR)/5_route.odb
+eco: $(PHYSICAL_DIR)/5_3_eco.odb
 final: $(PHYSICAL_DIR)/6_final.odb
 gds: $(PHYSICAL_DIR)/6_final.gds
 
 $(PHYSICAL_DIR)/3_4_scan.odb $(PHYSICAL_DIR)/4_1_tree.odb $(PHYSICAL_DIR)/4_cts.odb $(PHYSICAL_DIR)/6_final.odb: THREADS = $(BACKEND_THREADS)
-$(PHYSICAL_DIR)/5_1_grt.odb $(PHYSICAL_DIR)/5_route.odb: THREADS = $(ROUTE_THREADS)
+$(PHYSICAL_DIR)/5_1_grt.odb $(PHYSICAL_DIR)/5_route.odb $(PHYSICAL_DIR)/5_3_eco.odb: THREADS = $(ROUTE_THREADS)
 
 $(PHYSICAL_DIR)/3_4_scan.odb: $(PHYSICAL_DIR)/3_place.odb flow/scan_stitch.tcl flow/flow_checks.tcl flow/timing.tcl
 	$(call OPENROAD,flow/scan_stitch.tcl,3_4_scan)
@@ -61,6 +64,11 @@ $(PHYSICAL_DIR)/5_1_grt.odb: $(PHYSICAL_DIR)/4_cts.odb flow/route.tcl
 
 $(PHYSICAL_DIR)/5_route.odb: $(PHYSICAL_DIR)/5_1_grt.odb flow/route.tcl
 	export ROUTE_STEP=detailed; $(call OPENROAD,flow/route.tcl,5_2_route)
+
+# Hold ECO on the routed database. Its first trial stopped in detailed routing
+# (runs/runs.csv, eco-1-trial), so the final stage still reads 5_route.odb.
+$(PHYSICAL_DIR)/5_3_eco.odb: $(PHYSICAL_DIR)/5_route.odb flow/eco.tcl
+	$(call OPENROAD,flow/eco.tcl,5_3_eco)
 
 $(PHYSICAL_DIR)/6_final.odb: $(PHYSICAL_DIR)/5_route.odb flow/finish.tcl
 	$(call OPENROAD,flow/finish.tcl,6_final)

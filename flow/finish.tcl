@@ -35,7 +35,11 @@ write_verilog -remove_cells $physical $results/6_final.v
 
 # timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
+# extract_parasitics alone annotates nothing: the timer reads the SPEF that it
+# writes. Without this step the stage reported timing with no wire parasitics.
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
 file delete $reports/final_timing.txt
 report_stage_timing $reports/final_timing.txt "routed, extracted"
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 -scenes SS \

@@ -36,7 +36,10 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -skip_last_gasp -repair_tns $::env(SETUP_REPAIR_TNS)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  # Global-route parasitics read wires slower than extraction does (the
+  # exploratory route gained 170 ps of setup and lost 40 ps of hold at FF from
+  # global route to extraction), so hold is repaired here with a wider margin.
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
