@@ -190,8 +190,25 @@ a cell must match its flavour. No decap cells are used, since cells added after
 routing can break spacing to the wires above them. The database, the DEF and
 a netlist without taps and fillers are written before parasitics are
 extracted, because extraction drops the router's patches. The step then
-extracts parasitics with the platform's rules and reports setup and hold at
-each corner.
+extracts parasitics with the platform's rules, writes ``6_final.spef`` and
+reads it back, since ``extract_parasitics`` annotates nothing by itself, and
+reports setup and hold at each corner. Before this read was added, the step
+reported timing without wire parasitics (+110.4 ps at SS where the sign-off
+measured -46.8 ps, runs/signoff-trial-1.rst).
+
+Hold ECO
+--------
+
+Hold repaired on global-route parasitics came short on routed wires in the
+sign-off trial (-8.6 ps at FF in func, and the shift mode's reset paths,
+which the functional SDC cuts for hold, were never repaired).
+``flow/eco.tcl`` (``make eco``) extracts the routed database, repairs hold on
+the extracted parasitics, legalizes the new buffers, removes the wires of
+every net on an added, moved or resized instance and routes them again
+incrementally. Its first trial on the exploratory routed layout added 2,123
+hold buffers and then stopped in detailed routing with a segmentation fault
+(checkConnectivity break on fabric_rst_n). The stage is not yet in the chain
+to the final layout, and it does not yet repair in shift mode.
 
 The GDS is streamed by KLayout from ``6_final.def`` with the platform's layer
 map, which puts pins on datatype 251 as sign-off expects. The technology file

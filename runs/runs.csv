@@ -21,7 +21,7 @@ grt-2-base,2026-12-22,c3c43eb,global route,-57.1,-4891,-10.4,0,,10734,5_1_grt.od
 grt-2-trim,2026-12-22,c3c43eb,global route,-44.3,-3749,-9.9,0,,10729,5_1_grt.odb of cts-2-trim after repair; -84.5 ps before repair; 1359 hold buffers
 route-1-explore,2026-12-22,c3c43eb,detailed route,,,,0,0,10734,exploratory detailed route of grt-2-base (base tree) in a scratch build: 0 violations and 0 antenna nets after 2 iterations (17456 after the first); 706804 um; 44 min on 8 threads; timing not extracted
 final-1-explore,2026-12-22,c3c43eb,final,110.4,0,-58.6,0,0,10734,exploratory: fill and extraction of route-1-explore in a scratch build; SS setup +110.4 ps; hold -58.6 ps (SS) and -47.6 ps (FF, TNS -5.47 ns); no GDS streamed; not a sign-off figure
-signoff-trial-1,2026-12-22,c3c43eb,sign-off,-46.8,-574,-100.3,0,0,10604,signoff run (layout/decks/timing/logic/gatesim) on final-1-explore and its GDS; FAIL: slack (func SS setup -46.8; shift SS removal -100.3 on core_rst_n; func FF hold -8.6); electrical (core_rst_n slew 517 ps; 56 unbuffered ports); structure (allow list); crossings (scan_out[15] budget); 69.0 mW; IR 0.63 %; DRC 0; LVS pass; equiv pass
+signoff-trial-1,2026-12-22,c3c43eb,sign-off,-46.8,-574,-100.3,0,0,10604,signoff run (layout/decks/timing/logic/gatesim) on final-1-explore and its GDS; FAIL: slack (func SS setup -46.8; shift SS removal -100.3 on core_rst_n; func FF hold -8.6); electrical (slew 517 ps on a tie-low cell with 13 loads; 56 unbuffered ports); structure (allow list); crossings (scan_out[15] budget); 69.0 mW; IR 0.63 %; DRC 0; LVS pass; equiv pass
 eco-1-trial,2026-12-22,c3c43eb,ECO,,,,,,,flow/eco.tcl on route-1-explore: extracted before ECO SS -46.8 FF hold -7.2; 2123 hold buffers added; detailed route stopped with a segmentation fault (checkConnectivity break on fabric_rst_n)
 route-2,2026-12-22,5ab8c22,detailed route,,,,,,,committed flow from synthesis (ROUTE_HOLD_MARGIN 25): killed at 8 min of detailed routing (exit 137) when three sessions of over 20 GB ran at once
 grt-3,2026-12-22,5ab8c22,global route,-58.6,-3707,1.9,0,,,committed flow from synthesis with ROUTE_HOLD_MARGIN 25 ps: FF hold met (+1.9 ps) on global routes; SS setup -84.5 ps before repair; 63 % utilization; after the tree -29.2 ps SS

@@ -33,9 +33,12 @@ Failed (4):
   The flow repairs only in its functional SDC, where core_rst_n is cut for
   hold, so the shift mode's reset paths never got hold or removal repair.
 - **electrical**: 39 pins over the 320 ps slew limit at SS, 61 at FF; the
-  worst twelve (517 ps) are the buffers on core_rst_n's net, which the port
-  drives unbuffered. 56 ports meet logic with no buffer between (core_rst_n,
-  guide_data[12] and others): the flow has no port-buffering step.
+  worst twelve (517 ps) are the loads of one TIELOx1 cell (net _060552_ of
+  the final netlist), which drives twelve output buffers and the reset
+  synchronizer's D: the flow does not yet give each tie load its own tie
+  cell (repair_tie_fanout). 56 ports meet logic with no buffer between
+  (core_rst_n, guide_data[12] and others): the flow has no port-buffering
+  step.
 - **structure**: 12 constant outputs (the reserved bits of hrdata) and 21
   unread inputs (compose_data[31:24], guide_data[30:26], htrans[0],
   hprot[3:0], hburst[2:0]) are not yet listed under [[allow]].

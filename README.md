@@ -10,20 +10,26 @@ withdraws the 256x256 macro.
 ![Placed layout](runs/rfc_placed_small.png)
 
 The design is **not signed off**. The whole RTL, its testbench, synthesis,
-placement, scan chains, clock tree and global route exist at full size.
-Detailed routing and the full sign-off run are open.
+placement, scan chains, clock tree and global route exist at full size. The
+sign-off command has run once on an exploratory routed layout (scratch
+build, netlist of c3c43eb) and failed four checks of 21
+(runs/signoff-trial-1.rst). The committed flow's own detailed route, the GDS
+from it and the full sign-off run on it are open.
 
 ## Targets and measured results
 
-The sign-off command has not run on a routed layout, so no figure below is
-signed off. Layout figures name the commit of their netlist, 9e747c2 or
-c3c43eb; the one RTL change between them moves the settings copy's
-clock-gate enable onto a register (runs/cts-1-settings-gate.rst). The other
-figures come from the RTL of c3c43eb.
+No figure below is signed off: the sign-off command has run only on an
+exploratory layout, and failed. Layout figures name the commit of their
+netlist, 9e747c2, c3c43eb or 5ab8c22; the one RTL change among them moves the
+settings copy's clock-gate enable onto a register
+(runs/cts-1-settings-gate.rst), and 5ab8c22 changes only a comment. The
+other figures come from the RTL of c3c43eb.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Setup at SS with 5% OCV and 30 ps uncertainty, 1.0 GHz | 9e747c2: placed -2.8 ps (TNS -9.4 ps), after the tree -51.4 ps, on global routes -108.1 ps (TNS -23.7 ns). c3c43eb: placed -8.3 ps, after the tree -30.4 ps (TNS -0.9 ns), on global routes -57.1 ps (TNS -4.9 ns), and -44.3 ps (TNS -3.75 ns) with the trimmed tree | runs/placement-1.rst, runs/backend-clock-tree.rst, runs/backend-global-route.rst, runs/runs.csv |
+| Sign-off trial, exploratory routed layout (c3c43eb netlist, base tree, no ECO) | FAIL: func setup SS -46.8 ps; func hold FF -8.6 ps; shift removal SS -100.3 ps on core_rst_n; 39 slew misses; 56 unbuffered ports; allow list; scan_out[15] budget (fixed in the SDCs since). Passed: routing (0 violations), DRC (0 on 68 of 338 windows), LVS, equivalence, RTL match, gate simulation, clocks, IR 0.63 %, power 69.0 mW | runs/signoff-trial-1.rst |
+| Committed flow on global routes (5ab8c22, hold margin 25 ps) | setup SS -58.6 ps (TNS -3.71 ns), hold FF +1.9 ps, no overflow, 63 % utilization | runs/runs.csv grt-3 |
 | Hold at SS and FF, 8 ps uncertainty | 9e747c2: after the tree +1.8 ps at FF, on global routes -38.2 ps. c3c43eb: after the tree -2.8 ps, on global routes -10.4 ps at FF | runs/backend-global-route.rst, runs/runs.csv |
 | Sustained throughput, one pixel per two cycles | 32,768 cycles for 16,384 pixels: 2.0, asserted by the bench | bench `+test=workload` |
 | Composition latency at most 12 cycles | 7 cycles (largest over every run) | bench, all runs |
@@ -55,14 +61,22 @@ Closed:
 
 Open (`signoff/pending` lists each with its figure):
 
-- Setup at SS (-44.3 ps) and hold at FF (-9.9 ps) on global routes. The
-  tree's branches behind the 44 clock gates still spread by about 100 ps on
-  routed wires, and the normalizer's products miss by 8 ps even with ideal
-  clocks.
-- Detailed routing as a flow stage, GDS, the full sign-off run (all modes and
-  corners, power, IR, DRC, LVS, equivalence, crossings) and the hand-off views.
-  An exploratory detailed route of the base tree ended with no router
-  violations and no antenna nets in 44 minutes on 8 threads (runs/runs.csv).
+- Setup at SS: -58.6 ps on global routes in the committed flow, -46.8 ps in
+  the sign-off trial on routed wires. The worst paths run from
+  u_boxsum.phase_count to the column registers, and through the
+  normalizer's products.
+- Hold: met on global routes with a 25 ps margin; on routed wires the trial
+  missed -8.6 ps (func, FF), and -100.3 ps of removal and -14.9 ps of hold
+  in shift mode on core_rst_n, which the flow's functional SDC cuts for
+  hold. The hold ECO stage (`make eco`, flow/eco.tcl) stopped with a
+  segmentation fault in detailed routing in its first trial, so the final
+  stage still reads the routed database without it.
+- The flow has no port-buffering or tie-fanout step (56 unbuffered ports,
+  39 slew misses in the trial), and the structure check's allow list for
+  the reserved hrdata bits and unread inputs is not written.
+- The committed flow's detailed route was killed for memory (three sessions
+  of over 20 GB at once); no GDS of the committed flow, no full sign-off run
+  on it, no hand-off views (LEF, Liberty, SPEF).
 - RTL freeze is not declared.
 
 ## Using it
