@@ -6,7 +6,7 @@ THREADS ?= 8
 SOLVE_MULTIPLIERS ?= 6
 export THREADS SOLVE_MULTIPLIERS
 
-.PHONY: all ci model cases checks check-tests signoff signoff-early clean
+.PHONY: all ci model cases checks check-tests signoff final-check final-clock-report scan-shift clean
 
 all: place
 
@@ -41,8 +41,29 @@ ci:
 	signoff run signoff/rfc.toml --early $(BUILD)/rfc/3_place.odb
 	$(MAKE) check-tests
 
-signoff: final gds
-	signoff run signoff/rfc.toml
+# The whole sign-off: every stage to GDS and the hand-off views, the project's own checks, then the command.
+# Every check runs even when one before it fails; the target fails if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+OWN_CHECKS := checks check-withdrawn final-check final-clock-report scan-shift
+SIGNOFF_ARGS ?=
+signoff: views
+	status=0; \
+	for target in $(OWN_CHECKS); do $(MAKE) $$target || { echo "own check $$target FAILED"; status=1; }; done; \
+	signoff run signoff/rfc.toml $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# floorplan, pins, macros, routing layers and chains on the final database
+final-check: $(BUILD)/rfc/6_final.odb scripts/check_floorplan.py
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  $(BUILD)/rfc/2_floorplan.odb $(BUILD)/rfc/6_final.odb
+
+# clock insertion, skew and SRAM clock lead on the routed tree
+final-clock-report:
+	$(MAKE) clock-report CLOCK_STAGE=6_final
+
+# a shift through every chain of the final netlist
+scan-shift: $(BUILD)/rfc/6_final.odb
+	scripts/scan_shift.sh $(BUILD)/rfc/6_final.v $(BUILD)/rfc/scan_chains.txt
 
 clean:
 	rm -rf $(BUILD)/rfc $(BUILD)/platform $(BUILD)/signoff

@@ -25,12 +25,15 @@ export ROUTE_HOLD_MARGIN ?= 25
 export ECO_HOLD_MARGIN ?= 10
 export SETUP_REPAIR_TNS ?= 0
 export CTS_SDC := $(abspath $(SDC))
+export SHIFT_SDC := $(abspath constraints/rfc_shift.sdc)
+export SHIFT_HOLD_MARGIN ?= 20
 
 # routing
 export ROUTING_ADJUSTMENT ?= 0.25
 export DETAILED_ROUTE_ITERATIONS ?= 64
 
 # final layout
+export FINAL_SOURCE ?= 5_3_eco
 # Each threshold flavour needs its own fillers, beside cells of that flavour.
 export FILL_CELLS ?= $(foreach flavour,L R SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
 GDS_CELLS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -47,31 +50,51 @@ eco: $(PHYSICAL_DIR)/5_3_eco.odb
 final: $(PHYSICAL_DIR)/6_final.odb
 gds: $(PHYSICAL_DIR)/6_final.gds
 
-$(PHYSICAL_DIR)/3_4_scan.odb $(PHYSICAL_DIR)/4_1_tree.odb $(PHYSICAL_DIR)/4_cts.odb $(PHYSICAL_DIR)/6_final.odb: THREADS = $(BACKEND_THREADS)
+$(PHYSICAL_DIR)/3_4_scan.odb $(PHYSICAL_DIR)/4_1_tree.odb $(PHYSICAL_DIR)/4_2_func.odb $(PHYSICAL_DIR)/4_cts.odb $(PHYSICAL_DIR)/6_final.odb: THREADS = $(BACKEND_THREADS)
 $(PHYSICAL_DIR)/5_1_grt.odb $(PHYSICAL_DIR)/5_route.odb $(PHYSICAL_DIR)/5_3_eco.odb: THREADS = $(ROUTE_THREADS)
 
-$(PHYSICAL_DIR)/3_4_scan.odb: $(PHYSICAL_DIR)/3_place.odb flow/scan_stitch.tcl flow/flow_checks.tcl flow/timing.tcl
+$(PHYSICAL_DIR)/3_4_scan.odb: $(PHYSICAL_DIR)/3_place.odb $(call stamped,flow/scan_stitch.tcl flow/flow_checks.tcl flow/timing.tcl)
 	$(call OPENROAD,flow/scan_stitch.tcl,3_4_scan)
 
-$(PHYSICAL_DIR)/4_1_tree.odb: $(PHYSICAL_DIR)/3_4_scan.odb flow/cts.tcl flow/timing.tcl
+$(PHYSICAL_DIR)/4_1_tree.odb: $(PHYSICAL_DIR)/3_4_scan.odb $(call stamped,flow/cts.tcl flow/timing.tcl)
 	export CTS_STEP=tree; $(call OPENROAD,flow/cts.tcl,4_1_tree)
 
-$(PHYSICAL_DIR)/4_cts.odb: $(PHYSICAL_DIR)/4_1_tree.odb flow/cts.tcl flow/timing.tcl
+$(PHYSICAL_DIR)/4_2_func.odb: $(PHYSICAL_DIR)/4_1_tree.odb $(call stamped,flow/cts.tcl flow/timing.tcl)
 	export CTS_STEP=repair; $(call OPENROAD,flow/cts.tcl,4_2_cts)
 
-$(PHYSICAL_DIR)/5_1_grt.odb: $(PHYSICAL_DIR)/4_cts.odb flow/route.tcl
+# hold and removal of the shift mode's reset paths
+$(PHYSICAL_DIR)/4_cts.odb: $(PHYSICAL_DIR)/4_2_func.odb $(call stamped,flow/shift_hold.tcl constraints/rfc_shift.sdc)
+	$(call OPENROAD,flow/shift_hold.tcl,4_3_shift)
+
+$(PHYSICAL_DIR)/5_1_grt.odb: $(PHYSICAL_DIR)/4_cts.odb $(call stamped,flow/route.tcl)
 	export ROUTE_STEP=global; $(call OPENROAD,flow/route.tcl,5_1_grt)
 
-$(PHYSICAL_DIR)/5_route.odb: $(PHYSICAL_DIR)/5_1_grt.odb flow/route.tcl
+$(PHYSICAL_DIR)/5_route.odb: $(PHYSICAL_DIR)/5_1_grt.odb $(call stamped,flow/route.tcl)
 	export ROUTE_STEP=detailed; $(call OPENROAD,flow/route.tcl,5_2_route)
 
-# Hold ECO on the routed database. Its first trial stopped in detailed routing
-# (runs/runs.csv, eco-1-trial), so the final stage still reads 5_route.odb.
-$(PHYSICAL_DIR)/5_3_eco.odb: $(PHYSICAL_DIR)/5_route.odb flow/eco.tcl
+# timing ECO on the routed database
+$(PHYSICAL_DIR)/5_3_eco.odb: $(PHYSICAL_DIR)/5_route.odb $(call stamped,flow/eco.tcl flow/timing.tcl)
 	$(call OPENROAD,flow/eco.tcl,5_3_eco)
 
-$(PHYSICAL_DIR)/6_final.odb: $(PHYSICAL_DIR)/5_route.odb flow/finish.tcl
+# The final stage reads the ECO's database; FINAL_SOURCE=5_route leaves the ECO out.
+$(PHYSICAL_DIR)/6_final.odb: $(PHYSICAL_DIR)/$(FINAL_SOURCE).odb $(call stamped,flow/finish.tcl flow/timing.tcl)
 	$(call OPENROAD,flow/finish.tcl,6_final)
+
+# hand-off views: a timing model a corner, each in a session of its own, the abstract LEF, and the netlist, SPEF,
+# SDC and GDS beside them
+VIEW_CORNERS := SS TT FF
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(PHYSICAL_DIR)/views/rfc_$(corner).lib)
+
+.PHONY: views
+views: $(VIEWS) $(PHYSICAL_DIR)/6_final.gds
+	cp $(PHYSICAL_DIR)/6_final.v $(PHYSICAL_DIR)/6_final.spef $(PHYSICAL_DIR)/6_final.gds $(PHYSICAL_DIR)/views/
+	cp constraints/rfc_func.sdc constraints/rfc_shift.sdc $(PHYSICAL_DIR)/views/
+	ls -l $(PHYSICAL_DIR)/views
+
+$(PHYSICAL_DIR)/views/rfc_%.lib: $(PHYSICAL_DIR)/6_final.odb $(call stamped,flow/views.tcl flow/timing.tcl)
+	export VIEW_CORNER=$* FLOW_CORNERS=$*; $(call OPENROAD,flow/views.tcl,views_$*)
+
+$(VIEWS): THREADS = $(BACKEND_THREADS)
 
 # clock insertion, skew and SRAM clock lead, a session for each corner
 CLOCK_STAGE ?= 4_cts

@@ -287,7 +287,7 @@ report_stage_timing $reports/cts_timing.txt "after detailed placement"
 
 global_connect
 check_supplies
-write_db $results/4_cts.odb
+write_db $results/4_2_func.odb
 
 report_cts -out_file $reports/cts.txt
 report_clock_skew -setup -digits 1 > $reports/cts_skew.txt

@@ -1,10 +1,11 @@
-# Hold repair of the routed rfc on extracted parasitics, as an incremental ECO
+# Timing repair of the routed rfc on extracted parasitics, as an incremental ECO
 #
-# Hold repaired on global-route parasitics comes short once the block is routed
-# and extracted. This stage extracts the routed wires, repairs hold on them at
-# every corner, legalizes the new buffers, and reroutes only the nets whose pins
-# were added or moved. Its first trial stopped in detailed routing with a
-# segmentation fault (checkConnectivity break on fabric_rst_n).
+# Repair on global-route parasitics misses what extraction shows. This stage
+# extracts the routed wires, repairs setup at SS and hold at every corner on
+# them, legalizes only the new and resized cells while every other cell stays
+# locked, and reroutes only the nets whose pins were added, moved or resized.
+# An earlier version let the legalizer move every cell, and its detailed
+# routing stopped with a segmentation fault (runs/runs.csv, eco-1-trial).
 source $::env(FLOW_DIR)/flow_checks.tcl
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(SETUP_TCL)
@@ -25,7 +26,7 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $results/5_3_routed.spef
-read_spef $results/5_3_routed.spef
+read_spef_corners $results/5_3_routed.spef
 file delete $reports/eco_timing.txt
 report_stage_timing $reports/eco_timing.txt "routed, extracted, before the ECO"
 
@@ -38,8 +39,27 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $layers -clock $layers
 set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT)
 global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp -repair_tns $::env(SETUP_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Only new and resized cells may move: the rest are locked while the legalizer
+# runs, and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  if {[lindex [dict get $before $name] end] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets on an added, moved, turned or resized instance lose their wires, so
@@ -74,7 +94,7 @@ dict for {name net} $nets {
 }
 utl::info FLW 100 "ECO: $added instances added, $changed moved or resized, $rerouted nets to reroute"
 if {$added == 0 && $changed == 0} {
-  utl::warn FLW 101 "ECO: hold repair changed nothing"
+  utl::warn FLW 101 "ECO: repair changed nothing"
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
@@ -94,6 +114,8 @@ write_db $results/5_3_eco.odb
 # extract_parasitics alone annotates nothing: the timer reads the SPEF.
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $results/5_3_eco.spef
-read_spef $results/5_3_eco.spef
+read_spef_corners $results/5_3_eco.spef
 report_stage_timing $reports/eco_timing.txt "routed, extracted, after the ECO"
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 -scenes SS \
+  > $reports/eco_paths.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 -scenes FF > $reports/eco_hold_paths.txt

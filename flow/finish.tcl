@@ -6,7 +6,7 @@ source $::env(SETUP_TCL)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
-load_design $results/5_route.odb
+load_design $results/$::env(FINAL_SOURCE).odb
 set ::clock_tree_built 1
 read_sdc_strict $::env(CTS_SDC)
 
@@ -39,7 +39,7 @@ define_process_corner -ext_model_index 0 X
 # writes. Without this step the stage reported timing with no wire parasitics.
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+read_spef_corners $results/6_final.spef
 file delete $reports/final_timing.txt
 report_stage_timing $reports/final_timing.txt "routed, extracted"
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 -scenes SS \

@@ -36,6 +36,8 @@ export MIN_ROUTING_LAYER ?= M2
 export MAX_ROUTING_LAYER ?= M7
 export SCAN_ENABLE_PORT ?= scan_en
 export SCAN_CHAINS ?= 16
+export PORT_BUFFER ?= BUFx2_ASAP7_75t_L
+export TIE_CELLS ?= TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H
 
 # drop estimate
 export IR_BUMP_PITCH ?= 50
@@ -49,14 +51,13 @@ OPENROAD = set -o pipefail; mkdir -p $(LOGS_DIR) && \
 floorplan: $(PHYSICAL_DIR)/2_floorplan.odb
 place: $(PHYSICAL_DIR)/3_place.odb
 
-$(PHYSICAL_DIR)/2_1_floorplan.odb: $(NETLIST_FILE) $(SDC) $(SETUP) flow/line_buffer_pins.txt \
-		flow/floorplan.tcl flow/pins.tcl flow/flow_checks.tcl
+$(PHYSICAL_DIR)/2_1_floorplan.odb: $(NETLIST_FILE) $(call stamped,$(SDC) $(SETUP) flow/line_buffer_pins.txt flow/floorplan.tcl flow/pins.tcl flow/flow_checks.tcl)
 	$(call OPENROAD,flow/floorplan.tcl,2_1_floorplan)
 
-$(PHYSICAL_DIR)/2_floorplan.odb: $(PHYSICAL_DIR)/2_1_floorplan.odb flow/pdn.tcl flow/flow_checks.tcl
+$(PHYSICAL_DIR)/2_floorplan.odb: $(PHYSICAL_DIR)/2_1_floorplan.odb $(call stamped,flow/pdn.tcl flow/flow_checks.tcl)
 	$(call OPENROAD,flow/pdn.tcl,2_2_pdn)
 
-$(PHYSICAL_DIR)/3_place.odb: $(PHYSICAL_DIR)/2_floorplan.odb flow/place.tcl flow/scan_swap.tcl flow/flow_checks.tcl
+$(PHYSICAL_DIR)/3_place.odb: $(PHYSICAL_DIR)/2_floorplan.odb $(call stamped,flow/place.tcl flow/scan_swap.tcl flow/flow_checks.tcl)
 	$(call OPENROAD,flow/place.tcl,3_place)
 
 # floorplan and scan targets on the floorplan and placed databases

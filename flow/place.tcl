@@ -56,6 +56,79 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 save_stage 3_2_global
 
+# port buffers
+# Every signal port meets a buffer of its own at the block's edge, so that the
+# chip sees one known load or driver on each. A port already on a lone buffer
+# keeps it (scan_out), an unread input and the clock ports are left out: the
+# clock tree gives the clocks their root buffers, and the scan stitch gives each
+# scan_in its buffer. buffer_ports would skip the inputs held by case analysis.
+proc buffer_block_ports {cell_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell_name]
+  set core [$block getCoreArea]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getSigType] eq "CLOCK"} {
+      continue
+    }
+    set name [$bterm getName]
+    if {$name in {core_clk fabric_clk}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
+      set inst [[lindex $iterms 0] getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set buffer [odb::dbInst_create $block $master "port_buffer_$added"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block "port_buffer_net_$added"]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
+    incr added
+  }
+  return $added
+}
+utl::info FLW 51 "[buffer_block_ports $::env(PORT_BUFFER)] port buffers added"
+# Repair may resize them but must not take them out. Supplies are joined first,
+# since global_connect leaves a do-not-touch cell alone.
+global_connect
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match port_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# tie cells
+# Each tie load gets a tie cell of its own beside it, so that no tie drives a
+# long net.
+foreach tie $::env(TIE_CELLS) {
+  lassign [split $tie /] cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # electrical repair
 estimate_parasitics -placement
 report_clocks "after global placement"

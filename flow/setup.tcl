@@ -11,6 +11,10 @@ source $platform/liberty_suppressions.tcl
 set flow_flavours {L R SL}
 set flow_macros {fakeram_256x128 fakeram7_256x32}
 set flow_corners {SS TT FF}
+# A timing view is written with its one corner loaded alone.
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set flow_corners $::env(FLOW_CORNERS)
+}
 
 set flow_lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach flavour $flow_flavours {

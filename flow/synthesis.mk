@@ -18,6 +18,15 @@ $(PLATFORM_STAMP): FORCE
 
 FORCE:
 
+# content stamps
+# A stage depends on the stamps of its scripts and inputs, which are rewritten only when their content changes. A
+# new checkout, whose files all carry new dates, then redoes no stage of a kept build folder. Settings in the .mk
+# files and on make's command line are not stamped: a stage that they change is redone by deleting its database.
+STAMPS := $(BUILD)/stamps
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D); md5sum $* | cmp -s - $@ || md5sum $* > $@
+stamped = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
 # cells barred from mapping and repair
 # These are the platform's DONT_USE_CELLS and DFFHQx4, which has no scan twin.
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -50,7 +59,7 @@ $(shell mkdir -p $(SYNTH_OUT) && echo '$(SYNTH_SETTINGS)' | cmp -s - $(SYNTH_OUT
 
 synth: $(SYNTH_OUT)/1_synth.v
 
-$(SYNTH_OUT)/1_synth.v: $(SYNTH_FILES) flow/synth.tcl flow/synthesis.mk $(SYNTH_OUT)/synth.settings $(PLATFORM_STAMP)
+$(SYNTH_OUT)/1_synth.v: $(call stamped,$(SYNTH_FILES) flow/synth.tcl) $(SYNTH_OUT)/synth.settings $(PLATFORM_STAMP)
 	SYNTH_OUT=$(SYNTH_OUT) SYNTH_FILES="$(SYNTH_FILES)" SYNTH_VT="$(SYNTH_VT)" SYNTH_MACROS="$(SYNTH_MACROS)" \
 	SOLVE_MULTIPLIERS=$(SOLVE_MULTIPLIERS) SYNTH_ABC_SCRIPT=$(SYNTH_ABC_SCRIPT) \
 	SYNTH_DRIVER=BUFx2_ASAP7_75t_L SYNTH_LOAD_FF=3.898 \

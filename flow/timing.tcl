@@ -85,3 +85,12 @@ proc report_stage_timing {file title} {
   }
   close $handle
 }
+
+# routed parasitics
+# The kit has one set of extraction rules for every corner, so one SPEF serves
+# them all; it is read into each corner by name.
+proc read_spef_corners {file} {
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $file
+  }
+}

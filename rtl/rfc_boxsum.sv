@@ -145,6 +145,13 @@ module rfc_boxsum #(
   logic         clear;
   logic         subtract;
   logic         quadruple;
+  logic [3:0]   phase_next;
+  logic         front_work_next;
+  logic         front_build_next;
+  logic         accumulate_early;
+  logic         clear_early;
+  logic         subtract_early;
+  logic         quadruple_early;
   logic [273:0] column_rdata;
   logic [273:0] column_sums;
   logic [273:0] entering;
@@ -428,30 +435,43 @@ module rfc_boxsum #(
 
   // Column sums: stored + entering - leaving, then back to 9 rows for the
   // horizontal stage. The build pass sums 4 * P0 + P1 + P2 + P3 + P4 instead.
-  always_comb begin
-    accumulate = 1'b0;
-    clear = 1'b0;
-    subtract = 1'b0;
-    quadruple = 1'b0;
-    if (front_work) begin
-      case (phase)
+  // The controls are decoded a cycle early, from the next values of the phase
+  // count and the front slot's flags, and registered: the decode then stays off
+  // the path into the 274-bit adder, which a slot start alone can still stop.
+  // At a slot start the phase is 0 and every control is low, as before.
+  assign phase_next = slot_start ? 4'd1 : phase_count + 4'd1;
+  assign front_work_next = rst ? 1'b0 : launch ? own_window : slot_end ? 1'b0 : front_work;
+  assign front_build_next = rst ? 1'b0 : launch ? kind == PASS_BUILD : slot_end ? 1'b0 : front_build;
+
+  always_ff @(posedge clk) begin
+    accumulate_early <= 1'b0;
+    clear_early <= 1'b0;
+    subtract_early <= 1'b0;
+    quadruple_early <= 1'b0;
+    if (front_work_next) begin
+      case (phase_next)
         4'd2: begin
-          accumulate = 1'b1;
-          clear = front_build;
-          quadruple = front_build;
+          accumulate_early <= 1'b1;
+          clear_early <= front_build_next;
+          quadruple_early <= front_build_next;
         end
         4'd3: begin
-          accumulate = 1'b1;
-          subtract = !front_build;
+          accumulate_early <= 1'b1;
+          subtract_early <= !front_build_next;
         end
         4'd4, 4'd5, 4'd6: begin
-          accumulate = front_build;
+          accumulate_early <= front_build_next;
         end
         default: begin
         end
       endcase
     end
   end
+
+  assign accumulate = accumulate_early && !slot_start;
+  assign clear = clear_early && !slot_start;
+  assign subtract = subtract_early && !slot_start;
+  assign quadruple = quadruple_early && !slot_start;
 
   assign column_rdata = {colsum_ext_rdata[20:0], colsum_hi_rdata[124:0], colsum_lo_rdata};
 

@@ -374,12 +374,23 @@ def check_scan(report, block, settings):
     if enable_term is None or enable_term.getNet() is None:
         report.check("scan enable", False, f"no net on port {settings['SCAN_ENABLE_PORT']}")
         return
-    enable = enable_term.getNet()
+    # the enable's nets: the port's net and every net behind its port buffer and repair buffers
+    enable_nets = set()
+    pending = [enable_term.getNet()]
+    while pending:
+        net = pending.pop()
+        if net.getName() in enable_nets:
+            continue
+        enable_nets.add(net.getName())
+        for iterm in net.getITerms():
+            if iterm.isInputSignal() and re.match(r"^(BUF|HB)", iterm.getInst().getMaster().getName()):
+                pending += [t.getNet() for t in iterm.getInst().getITerms()
+                            if t.isOutputSignal() and t.getNet() is not None]
     loose = [i.getName() for i in scan if i.findITerm("SE").getNet() is None or i.findITerm("SI").getNet() is None]
     report.check("scan pins connected", not loose, "SE and SI of every scan flop" if not loose
                  else f"{len(loose)} open, first {loose[0]}")
     stitched = [i for i in scan if i.findITerm("SI").getNet() is not None
-                and i.findITerm("SI").getNet().getName() != enable.getName()]
+                and i.findITerm("SI").getNet().getName() not in enable_nets]
     if not stitched:
         report.note("scan chains", "not stitched yet: every SI follows the scan enable")
         return

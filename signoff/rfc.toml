@@ -63,6 +63,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+# Outputs that the AHB-Lite protocol fixes, and inputs that the block does not use
+[[allow]]
+what = "constant_output"
+names = ["hrdata[16]", "hrdata[19]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[24]", "hrdata[26]",
+         "hrdata[27]", "hrdata[29]", "hrdata[31]", "hreadyout", "hresp"]
+reason = "hrdata bits 16 to 31 that are 0 in the identification word and reserved in every other register; the block never inserts wait states (hreadyout high) and never answers with an error (hresp low)"
+
+[[allow]]
+what = "unread_input"
+names = ["compose_data[24]", "compose_data[25]", "compose_data[26]", "compose_data[27]", "compose_data[28]", "compose_data[29]", "compose_data[30]",
+         "compose_data[31]", "guide_data[26]", "guide_data[27]", "guide_data[28]", "guide_data[29]", "guide_data[30]", "htrans[0]", "hprot", "hburst"]
+reason = "the compositor takes only the color of a compose word, since the trimap and the stripe start come from the guide stream; guide_data[30:26] are ignored bits of the pixel format; a transfer is taken on htrans[1] alone, and the slave ignores the protection and burst type as AHB-Lite allows a slave to"
+
 [power]
 workload = "test=workload"
 from_ns = "stream_start_ns"
