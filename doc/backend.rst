@@ -12,15 +12,24 @@ Database                 Script                Contents
 =======================  ====================  ==============================================
 ``3_4_scan.odb``         ``scan_stitch.tcl``   16 scan chains, port buffers, scan enable tree
 ``4_1_tree.odb``         ``cts.tcl``           clock tree of the registers
-``4_cts.odb``                                  SRAM clocks, setup and hold repair
+``4_2_func.odb``                               SRAM clocks, setup and hold repair
+``4_cts.odb``            ``shift_hold.tcl``    hold and removal repair in scan shift
 ``5_1_grt.odb``          ``route.tcl``         global routes, repair on their parasitics
 ``5_route.odb``                                detailed routes
-``6_final.odb``          ``finish.tcl``        filler cells; also ``6_final.def``, ``6_final.v``
+``5_3_eco.odb``          ``eco.tcl``           timing ECO on extracted parasitics
+``6_final.odb``          ``finish.tcl``        filler cells; also ``6_final.def``, ``6_final.v``,
+                                               ``6_final.spef``
 ``6_final.gds``          ``backend.mk``        layout streamed with KLayout
+``views/``               ``views.tcl``         Liberty for each corner, abstract LEF
 =======================  ====================  ==============================================
 
-``make scan``, ``make cts``, ``make route``, ``make final`` and ``make gds``
-run the steps up to that point, with the settings of ``flow/backend.mk``.
+``make scan``, ``make cts``, ``make route``, ``make eco``, ``make final``,
+``make gds`` and ``make views`` run the steps up to that point, with the
+settings of ``flow/backend.mk``. A step depends on content stamps of its
+scripts under ``build/stamps`` (``flow/synthesis.mk``), which are rewritten
+only when a script's content changes, so a fresh checkout of the same files
+redoes no step of a kept build folder. Settings in the ``.mk`` files and on
+make's command line are not stamped.
 Routing runs on eight threads and the other steps on four. ``make
 clock-report`` writes ``build/rfc/clock_report.txt`` (see below), and ``make
 route-image`` draws the routed block into ``runs/rfc_route.png``.
@@ -165,6 +174,20 @@ and latest arrival and their difference, and for each SRAM its lead on the
 ``core_clk`` registers' mean. It fails if any SRAM leads by less than 60 ps at
 FF, if a session fails, or if a line of its output can't be read.
 
+Shift-mode reset paths
+~~~~~~~~~~~~~~~~~~~~~~
+
+The functional SDC cuts ``core_rst_n`` for hold, since in that mode it only
+reaches the reset synchronizer. In scan shift, ``test_mode`` takes the
+synchronizer out and the pin drives the core reset directly, timed like the
+other test inputs, so these paths need hold and removal repair of their own:
+the sign-off trial found -100.3 ps of removal at SS and -14.9 ps of hold at FF
+there (runs/signoff-trial-1.rst). ``flow/shift_hold.tcl`` reads the shift SDC
+alone after the functional repair, repairs hold at every corner with a 20 ps
+margin (``SHIFT_HOLD_MARGIN``) and legalizes the new buffers. The buffers lie
+on ``core_rst_n``'s paths, which the functional SDC bounds only by a 1000 ps
+maximum delay.
+
 Routing
 -------
 
@@ -196,19 +219,35 @@ reports setup and hold at each corner. Before this read was added, the step
 reported timing without wire parasitics (+110.4 ps at SS where the sign-off
 measured -46.8 ps, runs/signoff-trial-1.rst).
 
-Hold ECO
---------
+Timing ECO
+----------
 
-Hold repaired on global-route parasitics came short on routed wires in the
-sign-off trial (-8.6 ps at FF in func, and the shift mode's reset paths,
-which the functional SDC cuts for hold, were never repaired).
-``flow/eco.tcl`` (``make eco``) extracts the routed database, repairs hold on
-the extracted parasitics, legalizes the new buffers, removes the wires of
-every net on an added, moved or resized instance and routes them again
-incrementally. Its first trial on the exploratory routed layout added 2,123
-hold buffers and then stopped in detailed routing with a segmentation fault
-(checkConnectivity break on fabric_rst_n). The stage is not yet in the chain
-to the final layout, and it does not yet repair in shift mode.
+Repair on global-route parasitics does not see what extraction shows: the
+sign-off trial on a routed layout without an ECO missed hold by 8.6 ps at FF.
+``flow/eco.tcl`` (``make eco``, ``5_3_eco.odb``) extracts the routed
+database and reads the SPEF into each corner, then runs ``repair_design``,
+setup repair at SS and hold repair at every corner (10 ps margin,
+``ECO_HOLD_MARGIN``) inside an incremental global route. Every cell whose
+master did not change is locked while the legalizer places the new and
+resized cells, and placed again after it, so only those move. The wires of
+every net on an added, moved or resized cell are removed, and the
+incremental global route and the detailed router route those nets again. The
+first trial of an earlier version, which let the legalizer move every cell,
+stopped in detailed routing with a segmentation fault (runs/runs.csv,
+eco-1-trial). The final step reads ``5_3_eco.odb`` (``FINAL_SOURCE``).
+
+Hand-off views
+--------------
+
+``flow/views.tcl`` (``make views``) writes a Liberty model of the final block
+for each corner, each in an OpenROAD session that loads that corner alone
+(``FLOW_CORNERS``), since with several corners loaded a model can take
+another corner's delays. The models come from a copy of the functional SDC
+without ``set_driving_cell``, which ``write_timing_model`` would otherwise
+count into every port arc. The SS session also writes the abstract LEF.
+``build/rfc/views/`` then holds ``rfc_SS.lib``, ``rfc_TT.lib``,
+``rfc_FF.lib``, ``rfc.lef``, the netlist ``6_final.v``, ``6_final.spef``,
+the GDS and both SDCs.
 
 The GDS is streamed by KLayout from ``6_final.def`` with the platform's layer
 map, which puts pins on datatype 251 as sign-off expects. The technology file

@@ -195,8 +195,9 @@ Mutation check
 ~~~~~~~~~~~~~~
 
 The sign-off's mutation check (30 mutants over all modules, 20 in control
-logic) catches 27 of 30 and 19 of 20 with these runs. Two more control
-mutants are proved equivalent. The mutant that lets the solve engine's
+logic) catches 27 of 30 and 18 of 20 with these runs (``signoff run --only
+coverage,mutants`` on the RTL with the early column-sum controls). Two more
+control mutants are proved equivalent. The mutant that lets the solve engine's
 ``coefficients_valid`` last a whole slot is caught by ``+test=odd_sizes``.
 The top's count of windows in the solve engine then loses 7 for each window,
 which cancels only over a multiple of 8 windows. After the two 34 x 34 stripes
@@ -206,7 +207,7 @@ for ``s2 = 6`` is caught by the green edge ramp of ``+test=solve_range``, and
 the one that never lets the box-sum overlap two stripes by the sustained rate
 check of the workload (37,888 cycles for 16,384 result words).
 
-Four mutants survive, and no test at the ports can catch them:
+Five mutants survive, and no test at the ports can catch them:
 
 * The saturation window of the coefficient scaling for bit 20 of the
   product (``right_shift <= 5`` read as ``<= 7``) changes a result only for a
@@ -240,6 +241,16 @@ Four mutants survive, and no test at the ports can catch them:
   least 16 columns, the register holds the same value as before whenever it
   is read, in the tail slots of the next pass. The mutant is equivalent, but
   the proof does not finish on the whole design.
+* The box-sum's ``front_work_next`` held at 1 outside a launch, so that the
+  early column-sum controls are decoded as if every slot carried a column.
+  The difference is in slots whose column does no work (flush, tail and
+  idle slots), where the controls now add the terms in phase 2 and subtract
+  them in phase 3. The terms register loads only when a column works, so it
+  holds the same value in both phases, and two's complement arithmetic gives
+  the column sums back exactly after phase 3. The sums are written to memory
+  only at the end of a working slot, and reloaded from memory at the end of
+  every slot, so no port sees the change. This reasoning is not a proof run
+  by a tool; a test cannot catch the mutant.
 
 Not simulated
 ~~~~~~~~~~~~~

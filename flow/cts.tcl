@@ -275,7 +275,16 @@ estimate_parasitics -placement
 report_stage_timing $reports/cts_timing.txt "after the tree"
 
 # timing repair
-repair_timing -setup -skip_last_gasp -repair_tns $::env(SETUP_REPAIR_TNS)
+# The port buffers are do-not-touch through placement. From here on they are
+# released, since repair_timing stops (RSZ-3009) on a port net whose only load
+# is do-not-touch, and buffer removal is left out of every repair so that they
+# stay.
+foreach inst [$block getInsts] {
+  if {[string match port_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns $::env(SETUP_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 report_stage_timing $reports/cts_timing.txt "after repair"
 

@@ -40,7 +40,7 @@ set_routing_layers -signal $layers -clock $layers
 set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT)
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp -repair_tns $::env(SETUP_REPAIR_TNS)
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns $::env(SETUP_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Only new and resized cells may move: the rest are locked while the legalizer

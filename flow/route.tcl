@@ -28,14 +28,18 @@ if {$step eq "global"} {
 
   # Global routing stops with an error on overflow, after writing the
   # congestion report, so no congested guide reaches the detailed router.
-  global_route -congestion_report_file $reports/congestion.rpt -verbose
+  # Layers are assigned by their resistance: without it, the long nets stayed
+  # on M2 and M3 (35% used, M5 to M7 under 12%), and setup at SS read -79.8 ps
+  # before repair against -54.3 ps with it, hold at FF -38.2 against +0.1 ps
+  # (runs/runs.csv, grt-4-layers).
+  global_route -congestion_report_file $reports/congestion.rpt -verbose -resistance_aware
   estimate_parasitics -global_routing
   report_stage_timing $reports/route_timing.txt "after global routing"
 
   # repair on global-route parasitics
   global_route -start_incremental
   repair_design
-  repair_timing -setup -skip_last_gasp -repair_tns $::env(SETUP_REPAIR_TNS)
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns $::env(SETUP_REPAIR_TNS)
   # Global-route parasitics read wires slower than extraction does (the
   # exploratory route gained 170 ps of setup and lost 40 ps of hold at FF from
   # global route to extraction), so hold is repaired here with a wider margin.
