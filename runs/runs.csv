@@ -26,7 +26,7 @@ eco-1-trial,2026-12-22,c3c43eb,ECO,,,,,,,flow/eco.tcl on route-1-explore: extrac
 route-2,2026-12-22,5ab8c22,detailed route,,,,,,,committed flow from synthesis (ROUTE_HOLD_MARGIN 25): killed at 8 min of detailed routing (exit 137) when three sessions of over 20 GB ran at once
 grt-3,2026-12-22,5ab8c22,global route,-58.6,-3707,1.9,0,,,committed flow from synthesis with ROUTE_HOLD_MARGIN 25 ps: FF hold met (+1.9 ps) on global routes; SS setup -84.5 ps before repair; 63 % utilization; after the tree -29.2 ps SS
 place-4,2026-12-22,b86caac,placement,0.0,0,,,,,committed flow from synthesis with the early column-sum controls; port buffers (111) and one tie cell a load; 57 % utilization; SS setup met after repair (-60.2 ps after global placement)
-cts-4,2026-12-22,b86caac,cts,-20.9,-561,1.3,,,,4_2_func.odb; -147.2 ps after the tree (window and normalizer paths; registers' SS arrivals 420 to 530 ps); -22.8 ps after setup repair; SRAM lead at SS 124 to 160 ps; first attempt stopped in repair_timing (RSZ-3009) on a do-not-touch port buffer
-shift-4,2026-12-22,b86caac,cts,,,14.4,,,,4_cts.odb: shift-mode hold and removal repair; worst -123.7 ps (removal at SS on u_reset_sync.first_stage_reg/SETN) before; +18.3 ps SS and +14.4 ps FF after
-grt-4-base,2026-12-22,b86caac,global route,-79.8,-15664,-38.2,0,,,4_cts.odb on global routes before repair; M2 35 % and M3 36 % used, M5 to M7 under 12 %; its hold repair ran over 20 minutes on 5175 endpoints and was stopped
-grt-4-layers,2026-12-22,b86caac,global route,-54.3,-4061,0.1,0,,,same database with global_route -resistance_aware: chosen; -critical_nets_percentage 10 changed nothing (-79.8 ps); M2 0.5 and M3 0.4 adjustments with both options -54.3 ps
+cts-4,2026-12-22,5927ff0,cts,-20.9,-561,1.3,,,,4_2_func.odb; -147.2 ps after the tree (window and normalizer paths; registers' SS arrivals 420 to 530 ps); -22.8 ps after setup repair; SRAM lead at SS 124 to 160 ps; first attempt stopped in repair_timing (RSZ-3009) on a do-not-touch port buffer
+shift-4,2026-12-22,5927ff0,cts,,,14.4,,,,4_cts.odb: shift-mode hold and removal repair; worst -123.7 ps (removal at SS on u_reset_sync.first_stage_reg/SETN) before; +18.3 ps SS and +14.4 ps FF after
+grt-4-base,2026-12-22,5927ff0,global route,-79.8,-15664,-38.2,0,,,4_cts.odb on global routes before repair; M2 35 % and M3 36 % used, M5 to M7 under 12 %; its hold repair ran over 20 minutes on 5175 endpoints and was stopped
+grt-4-layers,2026-12-22,5927ff0,global route,-54.3,-4061,0.1,0,,,same database with global_route -resistance_aware: chosen; -critical_nets_percentage 10 changed nothing (-79.8 ps); M2 0.5 and M3 0.4 adjustments with both options -54.3 ps
