@@ -52,10 +52,11 @@ signoff: views
 	signoff run signoff/rfc.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# floorplan, pins, macros, routing layers and chains on the final database
+# floorplan, pins, macros, routing layers and chains on the final database, and the SLVT share of the final netlist
 final-check: $(BUILD)/rfc/6_final.odb scripts/check_floorplan.py
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 	  $(BUILD)/rfc/2_floorplan.odb $(BUILD)/rfc/6_final.odb
+	python3 scripts/slvt_share.py $(BUILD)/rfc/6_final.v
 
 # clock insertion, skew and SRAM clock lead on the routed tree
 final-clock-report:

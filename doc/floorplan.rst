@@ -35,15 +35,15 @@ current netlist (``build/rfc/reports/floorplan_size.txt`` has the figures of
 each run):
 
 ================================  ==================
-Standard cells (netlist)          8,557 um2
-Macros (5 x 1,404.5 + 3 x 351.1)  8,076 um2
-Core area at 53%                  31,382 um2
-Core, width x height              250.51 x 125.28 um
-Die, width x height               254.83 x 129.60 um
+Standard cells (netlist)          8,558.4 um2
+Macros (5 x 1,404.5 + 3 x 351.1)  8,075.8 um2
+Core area at 53%                  31,385.2 um2
+Core, width x height              250.56 x 125.28 um
+Die, width x height               254.88 x 129.60 um
 ================================  ==================
 
-The height is ``sqrt(31,382 / 2) = 125.3`` um, rounded to 464 rows of 0.27 um,
-and the width is twice that, rounded to 4,639 sites of 0.054 um. The die adds a
+The height is ``sqrt(31,385.2 / 2) = 125.3`` um, rounded to 464 rows of 0.27 um,
+and the width is twice that, rounded to 4,640 sites of 0.054 um. The die adds a
 margin of 2.16 um on every side. That margin is a whole number of rows (8) and
 of M4 pitches (45), so the rows and the macros' M4 pins both start on their
 grids at the core's south edge. Note that the scan swap and the repair buffers
@@ -171,7 +171,20 @@ Placement
 
 Global placement is timing-driven and routability-driven, at a target density
 of 0.62 with one site of padding on each side of every cell, on signal layers
-M2 to M7. The stage then repairs slew, capacitance and fanout
+M2 to M7. Every signal port then meets a buffer of its own at its pin
+(``BUFx2``, ``PORT_BUFFER``), so that the chip sees one known load or driver
+on each: 111 ports on the current netlist. An output already driven by a lone
+buffer keeps it, an input that nothing reads and the clock ports are left out
+(the clock tree gives the clocks their root buffers, and the scan stitch each
+``scan_in`` its buffer). The buffers are inserted by odb, since
+``buffer_ports`` skips the inputs that case analysis holds (``scan_en`` and
+``test_mode``). They are do-not-touch during the placement's repair, and
+released after it, since ``repair_timing`` stops (RSZ-3009) on a port net whose
+only load is do-not-touch; from then on every repair skips buffer removal, so
+they stay. ``repair_tie_fanout`` then gives each tie load a tie cell of its
+own beside it: in the sign-off trial one tie cell drove 13 loads and gave
+517 ps of slew (runs/signoff-trial-1.rst). The stage then repairs slew,
+capacitance and fanout
 (``repair_design``) and setup (``repair_timing``), with parasitics estimated
 from the placement, and legalizes (``detailed_placement``,
 ``optimize_mirroring``, ``check_placement``). Timing is that of the functional
@@ -206,6 +219,8 @@ point) and an aspect ratio of 2, the macro order and orientations, channels of
 12 to 20 um, the halos, the blockages and the solve region's density, the pin
 edges and the north order from ``flow/line_buffer_pins.txt``, supply pins on
 M9 only, signal layers within M1 to M7, scan flops for every flop, and 16
-chains once they are stitched. ``tests/checks/floorplan_test.sh`` plants one
+chains once they are stitched (an ``SI`` on ``scan_en``'s port net or behind
+its buffers counts as not yet stitched). ``make final-check`` runs it on the
+floorplan and the final database. ``tests/checks/floorplan_test.sh`` plants one
 fault of each kind in a copy of the databases and expects the checker to fail
 on it.

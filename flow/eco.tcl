@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal $layers -clock $layers
 set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT)
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 repair_design
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns $::env(SETUP_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -96,7 +96,7 @@ utl::info FLW 100 "ECO: $added instances added, $changed moved or resized, $rero
 if {$added == 0 && $changed == 0} {
   utl::warn FLW 101 "ECO: repair changed nothing"
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -resistance_aware
 
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 set violations [detailed_route_num_drvs]

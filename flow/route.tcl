@@ -37,7 +37,11 @@ if {$step eq "global"} {
   report_stage_timing $reports/route_timing.txt "after global routing"
 
   # repair on global-route parasitics
-  global_route -start_incremental
+  # global_route sets its resistance-aware mode anew on every call, so the
+  # incremental calls name it too: without it the repaired nets went back to
+  # M2 and M3, and SS setup read -59.0 ps after repair where it had read
+  # -36.2 ps inside it (runs/runs.csv, grt-5).
+  global_route -start_incremental -resistance_aware
   repair_design
   repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns $::env(SETUP_REPAIR_TNS)
   # Global-route parasitics read wires slower than extraction does (the
@@ -46,7 +50,7 @@ if {$step eq "global"} {
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -resistance_aware
   estimate_parasitics -global_routing
   report_stage_timing $reports/route_timing.txt "after repair on global routes"
 

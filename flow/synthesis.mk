@@ -71,4 +71,4 @@ $(SYNTH_OUT)/1_synth.v: $(call stamped,$(SYNTH_FILES) flow/synth.tcl) $(SYNTH_OU
 # the withdrawn SRAM in every view built so far
 check-withdrawn: $(PLATFORM_STAMP) $(SYNTH_OUT)/1_synth.v
 	scripts/check_withdrawn.sh $(PLATFORM_DIR) $(SYNTH_OUT)/1_synth.v \
-	  $(wildcard $(SYNTH_OUT)/*.odb $(SYNTH_OUT)/*.def $(SYNTH_OUT)/*.gds $(SYNTH_OUT)/*.list)
+	  $(wildcard $(SYNTH_OUT)/*.odb $(SYNTH_OUT)/*.def $(SYNTH_OUT)/*.gds $(SYNTH_OUT)/*.list $(SYNTH_OUT)/views/*)
