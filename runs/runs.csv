@@ -31,4 +31,4 @@ shift-4,2026-12-22,5927ff0,cts,,,14.4,,,,4_cts.odb: shift-mode hold and removal 
 grt-4-base,2026-12-22,5927ff0,global route,-79.8,-15664,-38.2,0,,,4_cts.odb on global routes before repair; M2 35 % and M3 36 % used, M5 to M7 under 12 %; its hold repair ran over 20 minutes on 5175 endpoints and was stopped
 grt-4-layers,2026-12-22,5927ff0,global route,-54.3,-4061,0.1,0,,,same database with global_route -resistance_aware: chosen; -critical_nets_percentage 10 changed nothing (-79.8 ps); M2 0.5 and M3 0.4 adjustments with both options -54.3 ps
 grt-5,2026-12-22,41bd228,global route,-59.0,-4939,-20.1,0,,,resistance-aware first route; -36.2 ps inside the repair, 3594 hold buffers; the incremental calls left the mode out and rerouted the repaired nets without it: -59.0 ps SS and -20.1 ps FF hold after; stopped in detailed routing
-grt-6,2026-12-22,41bd228,global route,-39.8,-556,19.4,0,,19780,5_1_grt.odb: every global_route call resistance-aware; -54.3 ps before repair; 12 setup buffers and 1712 resized; 3594 hold buffers at a 25 ps margin; 63 % utilization; M6 16 % and M7 6 % used
+grt-6,2026-12-22,a2e6cf9,global route,-39.8,-556,19.4,0,,19780,5_1_grt.odb: every global_route call resistance-aware; -54.3 ps before repair; 12 setup buffers and 1712 resized; 3594 hold buffers at a 25 ps margin; 63 % utilization; M6 16 % and M7 6 % used
