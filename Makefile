@@ -34,7 +34,7 @@ check-tests:
 
 # CI: bench, flow through global placement, early sign-off, floorplan targets
 ci:
-	signoff run signoff/rfc.toml --only lock,design,bench,mutants
+	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place-check
 	$(MAKE) checks
 	$(MAKE) check-withdrawn

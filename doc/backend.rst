@@ -222,19 +222,25 @@ measured -46.8 ps, runs/signoff-trial-1.rst).
 Timing ECO
 ----------
 
-Repair on global-route parasitics does not see what extraction shows: the
-sign-off trial on a routed layout without an ECO missed hold by 8.6 ps at FF.
-``flow/eco.tcl`` (``make eco``, ``5_3_eco.odb``) extracts the routed
-database and reads the SPEF into each corner, then runs ``repair_design``,
-setup repair at SS and hold repair at every corner (10 ps margin,
-``ECO_HOLD_MARGIN``) inside an incremental global route. Every cell whose
-master did not change is locked while the legalizer places the new and
-resized cells, and placed again after it, so only those move. The wires of
-every net on an added, moved or resized cell are removed, and the
-incremental global route and the detailed router route those nets again. The
-first trial of an earlier version, which let the legalizer move every cell,
-stopped in detailed routing with a segmentation fault (runs/runs.csv,
-eco-1-trial). The final step reads ``5_3_eco.odb`` (``FINAL_SOURCE``).
+Repair on global-route parasitics does not see what extraction shows.
+``flow/eco.tcl`` (``make eco``, ``5_3_eco.odb``) extracts the routed database
+with the platform's rules and reads the SPEF into each corner. It then swaps
+every cell on the failing setup paths at SS (slack below 5 ps,
+``ECO_SETUP_MARGIN``; up to 200 endpoints a round, four rounds,
+``ECO_ROUNDS``) from LVT or RVT to the SLVT cell of the same function and
+drive. The three flavours of a cell share its outline and its pins, so the
+routed wires stay as they are: nothing is placed or routed again, and only the
+GDS changes. ``reports/eco_swaps.txt`` lists each swap with its round and the
+slack that called for it, and ``reports/eco_timing.txt`` the slack after each
+round.
+
+Two earlier versions that added, resized and moved cells and rerouted their
+nets did not finish: one let the legalizer move every cell, and its detailed
+routing stopped with a segmentation fault (runs/runs.csv, eco-1-trial); the
+other locked every unchanged cell and rerouted 53 nets, and the detailed
+router then reported over 700,000 violations in its first pass
+(eco-2-reroute). The swap ECO repairs setup only: a hold or slew miss on the
+routed database would need a buffer, and so a reroute.
 
 Hand-off views
 --------------

@@ -22,7 +22,8 @@ export MACRO_CLOCK_PIN ?= clk
 export MACRO_CLOCK_LEAD_MIN ?= 60
 export HOLD_MARGIN ?= 5
 export ROUTE_HOLD_MARGIN ?= 25
-export ECO_HOLD_MARGIN ?= 10
+export ECO_SETUP_MARGIN ?= 5
+export ECO_ROUNDS ?= 4
 export SETUP_REPAIR_TNS ?= 0
 export CTS_SDC := $(abspath $(SDC))
 export SHIFT_SDC := $(abspath constraints/rfc_shift.sdc)
@@ -111,9 +112,12 @@ $(PHYSICAL_DIR)/6_final.gds: $(PHYSICAL_DIR)/6_final.odb
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(RESULTS_DIR)/6_final_stream.gds \
 	  -rd tech_file=$(RESULTS_DIR)/rfc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  2>&1 | tee $(LOGS_DIR)/6_gds.log
-	@# A DEF read with missing LEFs or vias only warns, so any warning stops the step but two: the SRAMs' empty
-	@# cells, and the DEF's 1 nm unit, which the stream's 0.25 nm grid holds exactly.
-	! grep -v 'Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU' $(LOGS_DIR)/6_gds.log | grep -i 'warn\|error'
+	@# A DEF read with missing LEFs or vias only warns, so any warning stops the step but three: the SRAMs' empty
+	@# cells, the DEF's 1 nm unit, which the stream's 0.25 nm grid holds exactly, and a wire whose first or last
+	@# segment is shorter than its width, which the reader joins into one path (the sign-off's DRC and LVS read
+	@# the result).
+	! grep -v 'Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU\|Joining path (or parts of it) because of short-edged' \
+	  $(LOGS_DIR)/6_gds.log | grep -i 'warn\|error'
 	mv $(RESULTS_DIR)/6_final_stream.gds $@
 
 # picture of the routed block
