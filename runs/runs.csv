@@ -34,5 +34,5 @@ grt-5,2026-12-22,41bd228,global route,-59.0,-4939,-20.1,0,,,resistance-aware fir
 grt-6,2026-12-22,a2e6cf9,global route,-39.8,-556,19.4,0,,19780,5_1_grt.odb: every global_route call resistance-aware; -54.3 ps before repair; 12 setup buffers and 1712 resized; 3594 hold buffers at a 25 ps margin; 63 % utilization; M6 16 % and M7 6 % used
 route-3,2026-12-22,a2e6cf9,detailed route,-7.7,-15,11.2,0,0,,5_route.odb of grt-6: 0 violations and 0 antenna nets after the 4th iteration; about 45 min on 8 threads; figures from the extraction of the ECO stage (SS setup -7.7 ps, TNS -14.9 ps; FF hold +11.2 ps)
 eco-2-reroute,2026-12-22,a2e6cf9,ECO,,,,,,,flow/eco.tcl with locked cells and incremental reroute on route-3: repair_design 2 buffers and 19 threshold swaps (+4.8 ps estimated); 53 nets rerouted; the detailed router reported 732401 violations at 30 % of its first pass (31 GB) and was stopped
-eco-3,2026-12-22,NEXT,ECO,11.9,0,4.3,0,,,flow/eco.tcl threshold swaps on route-3 (5_3_eco.odb): 42 then 11 cells to SLVT in two rounds; SS setup -7.7 to +11.9 ps; FF hold +11.2 to +4.3 ps; no placement or routing change; chosen
-final-2,2026-12-22,NEXT,final,11.9,0,4.3,0,,,6_final.odb and 6_final.gds of eco-3: fill, extraction read into each corner; SS setup +11.9 ps, FF hold +4.3 ps (flow's own extraction)
+eco-3,2026-12-22,c188a5d,ECO,11.9,0,4.3,0,,,flow/eco.tcl threshold swaps on route-3 (5_3_eco.odb): 42 then 11 cells to SLVT in two rounds; SS setup -7.7 to +11.9 ps; FF hold +11.2 to +4.3 ps; no placement or routing change; chosen
+final-2,2026-12-22,c188a5d,final,11.9,0,4.3,0,,,6_final.odb and 6_final.gds of eco-3: fill, extraction read into each corner; SS setup +11.9 ps, FF hold +4.3 ps (flow's own extraction)
