@@ -34,7 +34,7 @@ Routing runs on eight threads and the other steps on four. ``make
 clock-report`` writes ``build/rfc/clock_report.txt`` (see below), and ``make
 route-image`` draws the routed block into ``runs/rfc_route.png``.
 
-Every step reads the functional SDC. From the scan step on, the flow leaves
+Every step but the shift-mode repair reads the functional SDC. From the scan step on, the flow leaves
 ``scan_en`` free instead of holding it at 0, so the shift paths into ``SI``
 are timed and get their hold repair. Its own paths are cut in the flow, since
 it is a constant in every mode that sign-off times and its buffer tree takes
@@ -255,7 +255,13 @@ count into every port arc. The SS session also writes the abstract LEF.
 ``rfc_FF.lib``, ``rfc.lef``, the netlist ``6_final.v``, ``6_final.spef``,
 the GDS and both SDCs.
 
-The GDS is streamed by KLayout from ``6_final.def`` with the platform's layer
+The GDS is streamed by KLayout from ``6_final_stream.def``, a copy of
+``6_final.def`` in which ``scripts/def_short_tails.py`` rewrites the wires that
+end in a segment a few nanometres long with no end extension: KLayout's DEF
+reader shortened those ends, and the sign-off's gds/wires item found the
+metal missing (six ends on the first final layout). A short last segment is
+dropped where the segment before covers it, and a short wire of its own
+becomes a rectangle of the same extent. It is streamed with the platform's layer
 map, which puts pins on datatype 251 as sign-off expects. The technology file
 is written next to the DEF, because KLayout takes the LEF paths of a
 technology file from the DEF's folder, and a DEF streamed from elsewhere loses

@@ -711,3 +711,28 @@ a latency of 36 cycles with five multipliers and 32 with six and seven. The
 longest chain (covariances, cofactors, determinant, reciprocal, scaling,
 offset) has ``W`` ready two cycles (five) or one cycle (six, seven) before
 that load.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README, with
+``SOLVE_MULTIPLIERS`` = 6. The last change before the freeze registers the
+box-sum's column-sum controls a cycle early, from the next phase count and
+the next front-slot flags; its reason is the worst setup path of the
+sign-off trial (``u_boxsum.phase_count`` to ``u_column.entering``, -46.8 ps at
+SS, runs/signoff-trial-1.rst). From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and the testbench's line
+and branch coverage (at least 90% each) runs in CI.
+
+Synthesis of the frozen RTL and the outline that 53% utilization gives
+(``build/rfc/reports/floorplan_size.txt`` of ``make floorplan``):
+
+==================================  ===================
+Synthesized standard-cell area      8,558.4 um2
+Macro area (5 x 1,404.5 + 3 x 351.1
+LEF outlines)                       8,075.8 um2
+Core area at 53%                    31,385.2 um2
+Core, width x height                250.56 x 125.28 um
+Die, width x height                 254.88 x 129.60 um
+Die area                            33,032.4 um2
+==================================  ===================

@@ -74,8 +74,9 @@ $(PHYSICAL_DIR)/5_route.odb: $(PHYSICAL_DIR)/5_1_grt.odb $(call stamped,flow/rou
 	export ROUTE_STEP=detailed; $(call OPENROAD,flow/route.tcl,5_2_route)
 
 # timing ECO on the routed database
-$(PHYSICAL_DIR)/5_3_eco.odb: $(PHYSICAL_DIR)/5_route.odb $(call stamped,flow/eco.tcl flow/timing.tcl)
+$(PHYSICAL_DIR)/5_3_eco.odb: $(PHYSICAL_DIR)/5_route.odb $(call stamped,flow/eco.tcl flow/eco_apply.tcl flow/timing.tcl)
 	$(call OPENROAD,flow/eco.tcl,5_3_eco)
+	$(call OPENROAD,flow/eco_apply.tcl,5_3_eco_apply)
 
 # The final stage reads the ECO's database; FINAL_SOURCE=5_route leaves the ECO out.
 $(PHYSICAL_DIR)/6_final.odb: $(PHYSICAL_DIR)/$(FINAL_SOURCE).odb $(call stamped,flow/finish.tcl flow/timing.tcl)
@@ -105,17 +106,18 @@ clock-report: $(PHYSICAL_DIR)/$(CLOCK_STAGE).odb scripts/clock_report.tcl flow/t
 
 # The stream's LEF paths count from the DEF's folder, so the technology file is
 # written there. Cells stay instances; the SRAMs have no layout and stay empty.
-$(PHYSICAL_DIR)/6_final.gds: $(PHYSICAL_DIR)/6_final.odb
+$(PHYSICAL_DIR)/6_final.gds: $(PHYSICAL_DIR)/6_final.odb scripts/def_short_tails.py
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(RESULTS_DIR)/rfc.lyt --lef-files $(STREAM_LEFS) --reference-dir $(RESULTS_DIR)
-	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rfc -rd in_def=$(RESULTS_DIR)/6_final.def \
+	python3 scripts/def_short_tails.py $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final_stream.def
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rfc -rd in_def=$(RESULTS_DIR)/6_final_stream.def \
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(RESULTS_DIR)/6_final_stream.gds \
 	  -rd tech_file=$(RESULTS_DIR)/rfc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  2>&1 | tee $(LOGS_DIR)/6_gds.log
 	@# A DEF read with missing LEFs or vias only warns, so any warning stops the step but three: the SRAMs' empty
-	@# cells, the DEF's 1 nm unit, which the stream's 0.25 nm grid holds exactly, and a wire whose first or last
-	@# segment is shorter than its width, which the reader joins into one path (the sign-off's DRC and LVS read
-	@# the result).
+	@# cells, the DEF's 1 nm unit, which the stream's 0.25 nm grid holds exactly, and the reader's joining of a
+	@# path with a short first or last segment. scripts/def_short_tails.py drops the short wire ends whose joining
+	@# lost metal; the sign-off's gds/wires item compares every wire of the GDS with the database.
 	! grep -v 'Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU\|Joining path (or parts of it) because of short-edged' \
 	  $(LOGS_DIR)/6_gds.log | grep -i 'warn\|error'
 	mv $(RESULTS_DIR)/6_final_stream.gds $@

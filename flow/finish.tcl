@@ -18,6 +18,27 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# port nets
+# The placement gave each output port a buffer that drives a net of its own, while the driver's net kept the
+# port's name. The netlist names a port's net after the port, so the two nets met there: the sign-off's structure
+# check found a loop and two drivers on result_valid. Each output port's net now takes the port's name, and the
+# driver's net a name of its own. Only names change.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getName] eq [$bterm getName]} {
+    continue
+  }
+  set other [$block findNet [$bterm getName]]
+  if {$other ne "NULL"} {
+    $other rename "port_driver_net_$renamed"
+  }
+  $net rename [$bterm getName]
+  incr renamed
+}
+utl::info FLW 120 "$renamed output port nets renamed after their ports"
+
 # final views
 # The database and the DEF are written before extraction, which drops the
 # router's patches.

@@ -208,7 +208,9 @@ def check_macros(report, block, settings, floorplan):
             box = inst.getBBox()
             width = min(box.xMax(), solve_ux) - max(box.xMin(), solve_lx)
             height = min(box.yMax(), top) - max(box.yMin(), core.yMin())
-            if not inst.getMaster().isBlock() and width > 0 and height > 0:
+            # filler cells of the final layout fill every gap and count for no logic
+            filler = inst.getMaster().getName().startswith("FILLER")
+            if not inst.getMaster().isBlock() and not filler and width > 0 and height > 0:
                 used += width * height
         density = 100.0 * used / ((solve_ux - solve_lx) * (top - core.yMin()))
         limit = float(settings["SOLVE_DENSITY"])
@@ -335,26 +337,42 @@ def check_layers(report, block, settings):
                  "no signal shapes" if not intruders else ", ".join(sorted(intruders)[:4]))
 
 
+def next_scan_flop(net):
+    """The scan flop whose SI a net reaches, directly or through buffers, inverters and lockup latches.
+
+    A flop's QN can feed its own logic and the next SI at once, each behind hold buffers of its own, so every
+    branch is searched, nearest first."""
+    frontier = [net]
+    seen = set()
+    while frontier:
+        following = []
+        for current in frontier:
+            if current.getName() in seen:
+                continue
+            seen.add(current.getName())
+            for iterm in current.getITerms():
+                pin = iterm.getMTerm().getName()
+                master = iterm.getInst().getMaster().getName()
+                if pin == "SI" and master.startswith("SDF"):
+                    return iterm.getInst()
+                if iterm.isInputSignal() and re.match(r"^(BUF|INV|HB|DLL|DHL)", master):
+                    following += [t.getNet() for t in iterm.getInst().getITerms()
+                                  if t.isOutputSignal() and t.getNet() is not None]
+        frontier = following
+    return None
+
+
 def follow_chain(net):
     """Scan flops in order from a net, through buffers, inverters and lockup latches."""
     flops = []
     seen = set()
-    while net is not None and net.getName() not in seen:
-        seen.add(net.getName())
-        following = None
-        for iterm in net.getITerms():
-            pin = iterm.getMTerm().getName()
-            master = iterm.getInst().getMaster().getName()
-            if pin == "SI" and master.startswith("SDF"):
-                flops.append(iterm.getInst().getName())
-                following = iterm.getInst().findITerm("QN").getNet()
-                break
-            if iterm.isInputSignal() and re.match(r"^(BUF|INV|HB|DLL|DHL)", master):
-                outputs = [t for t in iterm.getInst().getITerms() if t.isOutputSignal()]
-                if outputs:
-                    following = outputs[0].getNet()
-                    break
-        net = following
+    while net is not None:
+        flop = next_scan_flop(net)
+        if flop is None or flop.getName() in seen:
+            break
+        seen.add(flop.getName())
+        flops.append(flop.getName())
+        net = flop.findITerm("QN").getNet()
     return flops
 
 
