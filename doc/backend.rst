@@ -133,7 +133,12 @@ target (``MACRO_CLOCK_LEAD``) is 140 ps ahead of the registers' mean arrival
 at SS. The tap is picked by its arrival, taking about 25 ps
 for the new buffer and half a picosecond for each micron to the SRAM, and a
 second round moves each SRAM by what the first one missed, to within 10 ps.
-``reports/macro_clock.txt`` lists each SRAM's tap and lead at SS.
+``reports/macro_clock.txt`` lists each SRAM's tap and lead at SS. These
+are placement estimates: on the first full pass they read 124 to 160 ps at
+SS, and the routed tree gave 58 to 90 ps at SS and 35 to 59 ps at FF
+(``make final-clock-report``, runs/full-pass-1-excerpts.txt), under the
+60 ps that the review asks at FF. The target will need to allow for that
+loss, or the taps be chosen again on the routed tree.
 
 Early branches
 ~~~~~~~~~~~~~~

@@ -20,7 +20,10 @@ Stages (flow's own reports, build/rfc/reports)::
     extracted    SS setup -7.7 ps (TNS -14.9 ps), FF hold +11.2 ps
     ECO          53 cells to SLVT in two rounds: SS setup +11.9 ps, FF hold +4.3 ps
 
-Sign-off, after the last fixes below (report.json of build/signoff/rfc)::
+Sign-off, after the last fixes below: ``signoff run signoff/rfc.toml
+--record``, SIGNOFF OPEN, 27 passed, electrical open on the pending list,
+antenna (no rules in the kit), frozen, rebuilt, levels, faults and record with
+nothing to judge (report.json of build/signoff/rfc)::
 
     setup  func SS +11.9 ps, TT +214.3 ps, FF +310.6 ps; shift SS +862.2 ps
     hold   func SS +19.2 ps, TT +13.4 ps, FF +4.3 ps; shift the same
@@ -53,3 +56,17 @@ What the first full sign-off run found, and what was done:
   382 ps, _114240_/A1 at 374 ps). Open: signoff/pending.
 - The pending rows of every other check named figures of earlier layouts
   and were removed.
+
+The project's own checks on the final layout: ``make checks`` (size, SLVT
+share 16.9 % after synthesis, reset X-check), ``make check-withdrawn`` (no
+trace in 228 files, the GDS and hand-off views among them), ``make
+final-check`` (floorplan, pins, macros, layers, 16 chains of 10,450 flops;
+SLVT 14.8 % in the final netlist) and ``make scan-shift`` (16 chains shift
+through the final netlist) pass. ``make final-clock-report`` fails: the SRAM
+clock lead at FF is 35.3 to 58.9 ps against 60 ps (runs/full-pass-1-excerpts.txt).
+
+During this pass a recursive ``make`` (``final-clock-report`` calls ``make
+clock-report``, which does not inherit ``-o``) rebuilt ``4_1_tree.odb``,
+``4_2_func.odb`` and ``4_cts.odb`` of the build folder from the same scripts
+and was stopped in global routing; ``5_1_grt.odb`` and everything after it
+come from the first chain of stages.

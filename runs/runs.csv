@@ -36,3 +36,4 @@ route-3,2026-12-22,a2e6cf9,detailed route,-7.7,-15,11.2,0,0,,5_route.odb of grt-
 eco-2-reroute,2026-12-22,a2e6cf9,ECO,,,,,,,flow/eco.tcl with locked cells and incremental reroute on route-3: repair_design 2 buffers and 19 threshold swaps (+4.8 ps estimated); 53 nets rerouted; the detailed router reported 732401 violations at 30 % of its first pass (31 GB) and was stopped
 eco-3,2026-12-22,c188a5d,ECO,11.9,0,4.3,0,,,flow/eco.tcl threshold swaps on route-3 (5_3_eco.odb): 42 then 11 cells to SLVT in two rounds; SS setup -7.7 to +11.9 ps; FF hold +11.2 to +4.3 ps; no placement or routing change; chosen
 final-2,2026-12-22,c188a5d,final,11.9,0,4.3,0,,,6_final.odb and 6_final.gds of eco-3: fill, extraction read into each corner; SS setup +11.9 ps, FF hold +4.3 ps (flow's own extraction)
+signoff-1,2026-12-22,d977540,sign-off,11.9,0,4.3,0,0,11574,signoff run --record on final-2 and its GDS: SIGNOFF OPEN (27 passed; electrical open: 4 pins over the 320 ps slew limit at SS; antenna N/A); power 69.3 mW; IR 0.86 %; core_clk latency 382 ps and skew 86 ps at SS; own clock report: SRAM lead at FF 35.3 ps (under 60)

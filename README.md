@@ -9,13 +9,16 @@ withdraws the 256x256 macro.
 
 ![Routed layout](runs/rfc_route_small.png)
 
-The design is **not signed off**: the last full `signoff run` (listed below)
-ended SIGNOFF FAIL. The committed flow takes the block from RTL to a routed,
-filled GDS with no router violation, and meets setup and hold at SS, TT and
-FF in both modes on extracted wires. Open: four pins over the slew limit,
-and the items below. The figures come from the flow of commit c188a5d and
-the fixes after it, run from an empty build folder (runs/full-pass-1.rst,
-runs/runs.csv rows place-4 to final-2).
+The design is **not signed off**. The last whole `signoff run` on the final
+layout ended **SIGNOFF OPEN**: 27 checks passed, electrical is open (four pins
+over the slew limit, on the pending list), and antenna, frozen, rebuilt,
+levels, faults and record had nothing to judge. The committed flow takes the
+block from RTL to a routed, filled GDS with no router violation and meets
+setup and hold at SS, TT and FF in both modes on extracted wires. The
+project's own clock report misses the SRAM clock lead at FF (35.3 ps against
+60 ps). The figures come from the flow of commit d977540, run from an empty
+build folder (runs/full-pass-1.rst, runs/full-pass-1-excerpts.txt,
+runs/runs.csv rows place-4 to final-2, runs/signoff.csv).
 
 ## Targets and measured results
 
@@ -24,7 +27,7 @@ runs/runs.csv rows place-4 to final-2).
 | Setup at SS with 5% OCV and 30 ps uncertainty, 1.0 GHz | +11.9 ps (func; shift +862.2 ps), TT +214.3 ps, FF +310.6 ps | `signoff run`, runs/full-pass-1.rst |
 | Hold at SS, TT and FF, 8 ps uncertainty | FF +4.3 ps, TT +13.4 ps, SS +19.2 ps, the same in shift | `signoff run`, runs/full-pass-1.rst |
 | Clock tree from the west edge | core_clk latency 382 ps at SS, skew 86 ps, clock slew 32.9 ps | `signoff run` (clocks) |
-| SRAM clock lead at least 60 ps at FF | 124 to 160 ps at SS after the tree; FF figure from `make final-clock-report` | build/rfc/reports/macro_clock.txt, `make final-clock-report` |
+| SRAM clock lead at least 60 ps at FF | **missed: 35.3 to 58.9 ps at FF** on the routed tree (58.1 to 89.7 ps at SS); the tree stage aimed at 140 ps at SS and estimated 124 to 160 ps | `make final-clock-report`, runs/full-pass-1-excerpts.txt |
 | Sustained throughput, one pixel per two cycles | 32,768 cycles for 16,384 pixels: 2.0 | bench `+test=workload` |
 | Composition latency at most 12 cycles | 7 to 8 cycles | bench, all runs |
 | Power on the workload | 69.3 mW (SRAMs 47.2 mW from their Liberty, clock 4.2 mW, leakage 1.2 mW) | `signoff run` (power) |
@@ -63,8 +66,8 @@ Closed:
   threshold-swap ECO, fill, GDS and the hand-off views (`make views`:
   Liberty for SS, TT and FF each from a session of its own, abstract LEF,
   netlist, SPEF, SDCs, GDS).
-- A full `signoff run` in both modes at SS, TT and FF on that layout, with
-  its figures in runs/signoff.csv.
+- A full `signoff run` in both modes at SS, TT and FF on that layout
+  (SIGNOFF OPEN), with its figures in runs/signoff.csv.
 - CI: bench, coverage and mutants, the flow through placement, early
   sign-off, and the project's own checks with their fault tests.
 
@@ -73,12 +76,14 @@ Open (`signoff/pending` lists each with its figure):
 - Four pins over the 320 ps slew limit at SS (electrical). A buffer on the
   routed database needs a rerouting ECO; the one tried left the detailed
   router with over 700,000 violations (runs/runs.csv, eco-2-reroute).
-- The sign-off after the last fixes (output net names, patches kept through
-  the ECO, short wire ends in the stream) ran as separate checks; the last
-  whole run ended FAIL on the pending rows of earlier layouts, since
-  removed, and on the slew misses (runs/full-pass-1.rst).
-- `make signoff` has run stage by stage in this build, not yet from a clean
-  checkout in one go.
+- The SRAM clock lead at FF (design review R10): 35.3 ps at the worst SRAM
+  (u_colsum_hi and u_colsum_ext) on the routed tree, against 60 ps. The tree
+  stage sets the lead from placement estimates, which read it 65 to 70 ps
+  longer at SS than the routed wires give. Hold at every SRAM input is met in
+  the sign-off at all three corners; the lead is the review's own margin.
+- `make signoff` has run stage by stage in this build (each stage from the
+  committed scripts, from an empty build folder), not yet from a clean
+  checkout in one command.
 - Survivors of the mutation check are argued in `doc/verification.rst`, not
   proved.
 
