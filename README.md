@@ -16,7 +16,7 @@ levels, faults and record had nothing to judge. The committed flow takes the
 block from RTL to a routed, filled GDS with no router violation and meets
 setup and hold at SS, TT and FF in both modes on extracted wires. The
 project's own clock report misses the SRAM clock lead at FF (35.3 ps against
-60 ps). The figures come from the flow of commit d977540, run from an empty
+60 ps). The figures come from the flow of commits b86caac to d977540, run from an empty
 build folder (runs/full-pass-1.rst, runs/full-pass-1-excerpts.txt,
 runs/runs.csv rows place-4 to final-2, runs/signoff.csv).
 
