@@ -22,6 +22,7 @@ export MACRO_CLOCK_PIN ?= clk
 export MACRO_CLOCK_LEAD_MIN ?= 60
 export HOLD_MARGIN ?= 5
 export ROUTE_HOLD_MARGIN ?= 25
+export ROUTE_SLEW_MARGIN ?= 20
 export ECO_SETUP_MARGIN ?= 5
 export ECO_ROUNDS ?= 4
 export SETUP_REPAIR_TNS ?= 0

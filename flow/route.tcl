@@ -41,8 +41,10 @@ if {$step eq "global"} {
   # incremental calls name it too: without it the repaired nets went back to
   # M2 and M3, and SS setup read -59.0 ps after repair where it had read
   # -36.2 ps inside it (runs/runs.csv, grt-5).
+  # Slew is repaired with a margin: extraction read a 110 um net of the first full pass, which the repair on
+  # these parasitics had left as it was, at 382 ps against the 320 ps limit (runs/full-pass-1.rst).
   global_route -start_incremental -resistance_aware
-  repair_design
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
   repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns $::env(SETUP_REPAIR_TNS)
   # Global-route parasitics read wires slower than extraction does (the
   # exploratory route gained 170 ps of setup and lost 40 ps of hold at FF from

@@ -34,9 +34,14 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     }
   }
   source $platform/setRC.tcl
+  # The extracted wires are written as SPEF and read back, as sign-off reads them. Timed straight from the
+  # extraction in the session, the first full pass's routed tree read 228 ps of insertion at SS, where the
+  # SPEF read back gives 382 ps, the sign-off's latency, and the SRAM clock lead read 35 ps at FF for 65.
   if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $reports/clock_$corner.spef
+    read_spef $reports/clock_$corner.spef
   } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
