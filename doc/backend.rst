@@ -110,7 +110,11 @@ The clock wires are estimated with M5's resistance and capacitance
 of a tree are routed on M4 to M7, where a wire has 12 to 20 ohm/um, and M5
 (19 ohm/um) stands for them. The platform's clock estimate of 51 ohm/um would
 show the tree builder a far slower trunk, and it would build a deeper tree
-than the routed wires need.
+than the routed wires need. On the first full pass, 24 of the tree's 34 mm of
+routed wire lay on M6 and M7 and 5 mm on M4 and M5 (summed from the clock
+nets of ``6_final.def``), and the estimate erred on the slow side: the clock
+report read 451 ps of insertion at SS on the tree database and 382 ps on the
+extracted final one (runs/runs.csv, clock-report-2).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -134,11 +138,12 @@ at SS. The tap is picked by its arrival, taking about 25 ps
 for the new buffer and half a picosecond for each micron to the SRAM, and a
 second round moves each SRAM by what the first one missed, to within 10 ps.
 ``reports/macro_clock.txt`` lists each SRAM's tap and lead at SS. These
-are placement estimates: on the first full pass they read 124 to 160 ps at
-SS, and the routed tree gave 58 to 90 ps at SS and 35 to 59 ps at FF
-(``make final-clock-report``, runs/full-pass-1-excerpts.txt), under the
-60 ps that the review asks at FF. The target will need to allow for that
-loss, or the taps be chosen again on the routed tree.
+are placement estimates in a session with all three corners loaded, where
+they read 124 to 160 ps at SS on the first full pass. The clock report, a
+corner to a session, read 112 to 145 ps at SS and 70 to 98 ps at FF on the
+tree database, and 98 to 141 ps at SS and 65 to 93 ps at FF on the final
+database from its extracted wires (runs/runs.csv, clock-report-2), so the
+M5 estimate holds on the routed tree.
 
 Early branches
 ~~~~~~~~~~~~~~
@@ -173,7 +178,13 @@ Clock report
 ``CLOCK_STAGE`` names another, such as ``6_final``) once for each corner, each
 time in a session of its own with that corner's Liberty alone, because with
 several corners loaded a clock's latency mixes them. The parasitics are
-estimated from the placement before routing and extracted after it. For each
+estimated from the placement before routing. After it they are extracted with
+the platform's rules, written as SPEF and read back, as the sign-off reads
+them, since ``extract_parasitics`` annotates nothing by itself (see Final
+layout). Before the read-back was added, the report timed the first pass's
+final tree without wires: 228 ps of insertion at SS where the sign-off
+measured 382 ps, and an SRAM lead of 35.3 ps at FF where the wires give
+65.4 ps (runs/runs.csv, signoff-1 and clock-report-2). For each
 clock it gives the registers' mean arrival (the insertion delay), the earliest
 and latest arrival and their difference, and for each SRAM its lead on the
 ``core_clk`` registers' mean. It fails if any SRAM leads by less than 60 ps at
@@ -201,8 +212,11 @@ alone, as the integration notes require, so they are left out of the routing
 layers. Global routing takes a quarter off each layer's capacity (the
 platform's adjustment of 0.25), and it stops with an error on any overflow,
 after writing its congestion report, so that no congested route reaches the
-detailed router. Setup and hold are then repaired once more on the global
-routes' parasitics, inside an incremental global route.
+detailed router. Slew, setup and hold are then repaired once more on the
+global routes' parasitics, inside an incremental global route. Slew is
+repaired to 80% of its limit (``ROUTE_SLEW_MARGIN`` = 20): on the first full
+pass, one 110 um net from a scan flop's output that this repair had left
+as it was read 382 ps against the 320 ps limit once extracted.
 
 The detailed router runs up to 64 iterations on eight threads and must end
 with no violation. The kit's technology LEF states no antenna rules and the
@@ -235,17 +249,27 @@ every cell on the failing setup paths at SS (slack below 5 ps,
 ``ECO_ROUNDS``) from LVT or RVT to the SLVT cell of the same function and
 drive. The three flavours of a cell share its outline and its pins, so the
 routed wires stay as they are: nothing is placed or routed again, and only the
-GDS changes. ``reports/eco_swaps.txt`` lists each swap with its round and the
-slack that called for it, and ``reports/eco_timing.txt`` the slack after each
-round.
+GDS changes. Cells of the clock network (those that drive a clock net, and
+the SRAM clock buffers that a clock net feeds) are left as they are: a faster
+tree buffer on a launch path gains that path's setup, but moves the
+registers' arrival against the SRAMs' early clock and against the paths that
+the same buffer captures. The first full pass, which swapped them, turned 30
+tree buffers among its 53 cells to SLVT. A last round swaps the driver of
+every net that the extracted wires show over its slew limit. The swaps of the
+first full pass's routed database without the clock network took SS setup
+from -7.7 to +5.9 ps in 27 cells and left FF hold at +11.2 ps
+(runs/runs.csv, eco-4-test). ``reports/eco_swaps.txt`` lists each swap with
+its round and the slack or slew that called for it, and
+``reports/eco_timing.txt`` the slack after each round.
 
 Two earlier versions that added, resized and moved cells and rerouted their
 nets did not finish: one let the legalizer move every cell, and its detailed
 routing stopped with a segmentation fault (runs/runs.csv, eco-1-trial); the
 other locked every unchanged cell and rerouted 53 nets, and the detailed
 router then reported over 700,000 violations in its first pass
-(eco-2-reroute). The swap ECO repairs setup only: a hold or slew miss on the
-routed database would need a buffer, and so a reroute.
+(eco-2-reroute). The swap ECO repairs setup and, where a stronger driver is
+enough, slew: a hold miss, or a slew miss that the SLVT driver leaves, needs a
+buffer, and so a reroute.
 
 Hand-off views
 --------------

@@ -37,3 +37,5 @@ eco-2-reroute,2026-12-22,a2e6cf9,ECO,,,,,,,flow/eco.tcl with locked cells and in
 eco-3,2026-12-22,c188a5d,ECO,11.9,0,4.3,0,,,flow/eco.tcl threshold swaps on route-3 (5_3_eco.odb): 42 then 11 cells to SLVT in two rounds; SS setup -7.7 to +11.9 ps; FF hold +11.2 to +4.3 ps; no placement or routing change; chosen
 final-2,2026-12-22,c188a5d,final,11.9,0,4.3,0,,,6_final.odb and 6_final.gds of eco-3: fill, extraction read into each corner; SS setup +11.9 ps, FF hold +4.3 ps (flow's own extraction)
 signoff-1,2026-12-22,d977540,sign-off,11.9,0,4.3,0,0,11574,signoff run --record on final-2 and its GDS: SIGNOFF OPEN (27 passed; electrical open: 4 pins over the 320 ps slew limit at SS; antenna N/A); power 69.3 mW; IR 0.86 %; core_clk latency 382 ps and skew 86 ps at SS; own clock report: SRAM lead at FF 35.3 ps (under 60)
+clock-report-2,2026-12-22,0595b88,clock report,,,,,,,scripts/clock_report.tcl on final-2 (6_final.odb) timing the SPEF read back as sign-off does: core_clk insertion 382.4 ps at SS (the sign-off's latency) and 226.0 ps at FF; SRAM clock lead 65.4 to 93.2 ps at FF and 98.3 to 141.3 ps at SS; PASS; on the tree database (4_cts.odb, placement estimate) the same report read 450.8 ps at SS and leads of 111.8 to 144.7 ps at SS and 70.4 to 97.9 ps at FF; the same tree timed straight from the in-session extraction had read 228.4 ps and 35.3 ps (signoff-1)
+eco-4-test,2026-12-22,0595b88,ECO,5.9,0,11.2,0,,,flow/eco.tcl on route-3 in a scratch folder with clock-network cells left out: 20 then 7 cells to SLVT (SS -7.7 to +5.9 ps; FF hold stays +11.2 ps); the slew round swapped the driver of the one net over its limit (u_boxsum.out_token_reg); eco-3 had swapped 30 tree buffers among its 53 cells
