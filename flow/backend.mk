@@ -128,3 +128,4 @@ route-image: $(PHYSICAL_DIR)/6_final.odb scripts/layout_image.py
 	mkdir -p runs
 	$(PYTHON_EXE) scripts/layout_image.py $(RESULTS_DIR)/6_final.def runs/rfc_route.png --wires \
 	  $(foreach lef,$(IMAGE_LEFS),--lef $(lef))
+	convert runs/rfc_route.png -resize 900x -colors 16 -define png:compression-level=9 runs/rfc_route_small.png

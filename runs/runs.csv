@@ -39,3 +39,8 @@ final-2,2026-12-22,c188a5d,final,11.9,0,4.3,0,,,6_final.odb and 6_final.gds of e
 signoff-1,2026-12-22,d977540,sign-off,11.9,0,4.3,0,0,11574,signoff run --record on final-2 and its GDS: SIGNOFF OPEN (27 passed; electrical open: 4 pins over the 320 ps slew limit at SS; antenna N/A); power 69.3 mW; IR 0.86 %; core_clk latency 382 ps and skew 86 ps at SS; own clock report: SRAM lead at FF 35.3 ps (under 60)
 clock-report-2,2026-12-22,0595b88,clock report,,,,,,,scripts/clock_report.tcl on final-2 (6_final.odb) timing the SPEF read back as sign-off does: core_clk insertion 382.4 ps at SS (the sign-off's latency) and 226.0 ps at FF; SRAM clock lead 65.4 to 93.2 ps at FF and 98.3 to 141.3 ps at SS; PASS; on the tree database (4_cts.odb, placement estimate) the same report read 450.8 ps at SS and leads of 111.8 to 144.7 ps at SS and 70.4 to 97.9 ps at FF; the same tree timed straight from the in-session extraction had read 228.4 ps and 35.3 ps (signoff-1)
 eco-4-test,2026-12-22,0595b88,ECO,5.9,0,11.2,0,,,flow/eco.tcl on route-3 in a scratch folder with clock-network cells left out: 20 then 7 cells to SLVT (SS -7.7 to +5.9 ps; FF hold stays +11.2 ps); the slew round swapped the driver of the one net over its limit (u_boxsum.out_token_reg); eco-3 had swapped 30 tree buffers among its 53 cells
+grt-7,2026-12-22,0595b88,global route,-39.8,-557,19.4,0,,,5_1_grt.odb with repair_design -slew_margin 20: 6 slew violations at the margin, 12 buffers; otherwise as grt-6 (-54.3 ps before repair)
+route-4,2026-12-22,0595b88,detailed route,-21.9,-50,13.8,0,0,,5_route.odb of grt-7: 0 violations and 0 antenna nets after 4 iterations; 41 min on 8 threads; 29 GB peak; figures from the ECO stage's extraction
+eco-5,2026-12-22,0595b88,ECO,9.0,0,13.8,0,,,flow/eco.tcl without clock-network cells on route-4: 54 cells to SLVT in one round; slew round found no net over its limit; chosen
+signoff-2,2026-12-22,57a4e88,sign-off,9.0,0,13.8,0,0,11576,kept build folder (grt-7 to final of 0595b88): first run SIGNOFF FAIL (electrical: the stale pending slew row only); with the row removed SIGNOFF PASS (29 passed; lock and record compared); worst slew 259.6 ps; own checks pass; SRAM lead at FF 68.9 ps
+signoff-3,2026-12-22,57a4e88,sign-off,9.0,0,13.8,0,0,11576,make signoff SIGNOFF_ARGS=--record in a clean clone with an empty build folder (130 min): SIGNOFF PASS (27 passed; lock not applicable outside the project folder; record written); own checks pass; figures equal to signoff-2; runs/full-pass-2.rst

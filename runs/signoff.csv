@@ -6,17 +6,17 @@ rfc,bench_stream_cycles,32768
 rfc,bench_stream_end_ns,52267.9
 rfc,bench_stream_pixels,16384
 rfc,bench_stream_start_ns,19499.9
-rfc,cell_area_um2,11574.4
+rfc,cell_area_um2,11576
 rfc,core_area_um2,31390.2
 rfc,cycles_per_pixel,2
 rfc,die_area_um2,33032.4
 rfc,excepted_endpoints,206
 rfc,exceptions,14
-rfc,hold_slack_ns,0.004317
+rfc,hold_slack_ns,0.013823
 rfc,max_delays_ns,1
 rfc,period_ns,1
-rfc,power_mw,69.2836
-rfc,setup_slack_ns,0.011929
+rfc,power_mw,69.2491
+rfc,setup_slack_ns,0.008956
 rfc,synth_cells,64661
 rfc,timed_endpoints,43623
-rfc,wire_length_um,435805
+rfc,wire_length_um,435820

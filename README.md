@@ -9,37 +9,37 @@ withdraws the 256x256 macro.
 
 ![Routed layout](runs/rfc_route_small.png)
 
-The design is **not signed off**. The last whole `signoff run` on the final
-layout ended **SIGNOFF OPEN**: 27 checks passed, electrical is open (four pins
-over the slew limit, on the pending list), and antenna, frozen, rebuilt,
-levels, faults and record had nothing to judge. The committed flow takes the
-block from RTL to a routed, filled GDS with no router violation and meets
-setup and hold at SS, TT and FF in both modes on extracted wires. The
-project's own clock report misses the SRAM clock lead at FF (35.3 ps against
-60 ps). The figures come from the flow of commits b86caac to d977540, run from an empty
-build folder (runs/full-pass-1.rst, runs/full-pass-1-excerpts.txt,
-runs/runs.csv rows place-4 to final-2, runs/signoff.csv).
+The design is **signed off**: `make signoff SIGNOFF_ARGS=--record`, run
+from a clean clone of commit 57a4e88 with an empty build folder, built every
+stage from RTL to a routed, filled GDS and the hand-off views, passed the
+project's own checks and ended **SIGNOFF PASS** (27 passed; lock, frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge there, the
+lock because the clone lay outside the project folder). The same flow in the
+project's checkout passed with lock and record compared (29 passed). The
+figures below come from the clean run (runs/full-pass-2.rst, runs/runs.csv rows
+grt-7 to signoff-3, runs/signoff.csv), with the flow of commits 0595b88 and
+57a4e88.
 
 ## Targets and measured results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup at SS with 5% OCV and 30 ps uncertainty, 1.0 GHz | +11.9 ps (func; shift +862.2 ps), TT +214.3 ps, FF +310.6 ps | `signoff run`, runs/full-pass-1.rst |
-| Hold at SS, TT and FF, 8 ps uncertainty | FF +4.3 ps, TT +13.4 ps, SS +19.2 ps, the same in shift | `signoff run`, runs/full-pass-1.rst |
-| Clock tree from the west edge | core_clk latency 382 ps at SS, skew 86 ps, clock slew 32.9 ps | `signoff run` (clocks) |
-| SRAM clock lead at least 60 ps at FF | **missed: 35.3 to 58.9 ps at FF** on the routed tree (58.1 to 89.7 ps at SS); the tree stage aimed at 140 ps at SS and estimated 124 to 160 ps | `make final-clock-report`, runs/full-pass-1-excerpts.txt |
+| Setup at SS with 5% OCV and 30 ps uncertainty, 1.0 GHz | +9.0 ps (func; shift +860.3 ps), TT +220.3 ps, FF +314.1 ps | `signoff run`, signoff-3 |
+| Hold at SS, TT and FF, 8 ps uncertainty | FF +13.8 ps, SS +19.6 ps, TT +25.3 ps, the same in shift | `signoff run`, signoff-3 |
+| Clock tree from the west edge | core_clk latency 403 ps at SS, skew 79 ps, port skew 26.8 ps, clock slew 33.0 ps | `signoff run` (clocks), signoff-3 |
+| SRAM clock lead at least 60 ps at FF | 68.9 to 92.1 ps at FF (105.6 to 144.4 ps at SS) on the extracted tree | `make final-clock-report`, signoff-3, runs/full-pass-2.rst |
 | Sustained throughput, one pixel per two cycles | 32,768 cycles for 16,384 pixels: 2.0 | bench `+test=workload` |
 | Composition latency at most 12 cycles | 7 to 8 cycles | bench, all runs |
-| Power on the workload | 69.3 mW (SRAMs 47.2 mW from their Liberty, clock 4.2 mW, leakage 1.2 mW) | `signoff run` (power) |
-| Static IR drop at most 3% per rail | 0.86% (6.0 mV), fed at the M9 pins | `signoff run` (ir) |
-| Slew at most 320 ps at SS | **4 pins over**, worst 382 ps | `signoff run` (electrical) |
-| DRC, LVS, routing | 0 router violations; DRC 0 on the windows run; LVS metal traced to the cells' pins (the kit has no device deck) | `signoff run` |
-| SLVT at most 35% of cells | 16.9% after synthesis, 14.8% in the final netlist (13,197 of 89,466) | `scripts/slvt_share.py` (`make checks`, `make final-check`) |
-| No trace of the withdrawn 256x256 macro in any view | none in the platform view, netlist, databases, GDS and hand-off views | `make check-withdrawn` |
-| About 52,000 cells, eight macros | 64,661 cells after synthesis, 89,466 placed with taps, fillers, buffers; 8 macros | `signoff run` (size) |
-| Outline 2:1 from 53% utilization | die 254.88 x 129.60 um (33,032.4 um2), core 250.56 x 125.28 um; 63.0% routed | `make place-check`, `signoff run` |
-| Full scan in 16 chains | 15 chains of 688 or 689 core_clk flops, one of 126 fabric_clk flops | `make final-check`, `make scan-shift` |
-| Testbench coverage and mutants | lines 99.6%, branches 98.2%; mutants 27 of 30 and 18 of 20 caught | `signoff run` (coverage, mutants) |
+| Power on the workload | 69.2 mW at TT (SRAMs 47.2 mW from their Liberty, clock 4.2 mW, leakage 1.2 mW) | `signoff run` (power), signoff-3 |
+| Static IR drop at most 3% per rail | 0.86% (6.0 mV) on VDD, 0.82% on VSS, fed at the M9 pins | `signoff run` (ir), signoff-3 |
+| Slew at most 320 ps at SS | worst 259.6 ps; capacitance worst 12.5 fF of 23.0 | `signoff run` (electrical), signoff-3 |
+| DRC, LVS, routing | 0 router violations; DRC 0 on the windows run; LVS metal traced to the cells' pins (the kit has no device deck) | `signoff run`, signoff-3 |
+| SLVT at most 35% of cells | 16.9% after synthesis, 14.8% in the final netlist (13,200 of 89,479) | `scripts/slvt_share.py` (`make checks`, `make final-check`), signoff-3 |
+| No trace of the withdrawn 256x256 macro in any view | none in the platform view, netlist, databases, GDS and hand-off views | `make check-withdrawn`, signoff-3 |
+| About 52,000 cells, eight macros | 64,661 cells after synthesis; 62,096 counted by the size check (buffers and ties aside); 8 macros | `signoff run` (size), signoff-3 |
+| Outline 2:1 from 53% utilization | die 254.88 x 129.60 um (33,032.4 um2), core 250.56 x 125.28 um; cells and macros 62.6% of the core when routed | `make place-check`, `signoff run` |
+| Full scan in 16 chains | 15 chains of 688 or 689 core_clk flops, one of 126 fabric_clk flops | `make final-check`, `make scan-shift`, signoff-3 |
+| Testbench coverage and mutants | lines 99.6%, branches 98.2%; mutants 27 of 30 and 18 of 20 caught | `signoff run` (coverage, mutants), signoff-3 |
 
 The block is one flat level, so its flat timing is the sign-off's timing.
 
@@ -66,26 +66,25 @@ Closed:
   threshold-swap ECO, fill, GDS and the hand-off views (`make views`:
   Liberty for SS, TT and FF each from a session of its own, abstract LEF,
   netlist, SPEF, SDCs, GDS).
-- A full `signoff run` in both modes at SS, TT and FF on that layout
-  (SIGNOFF OPEN), with its figures in runs/signoff.csv.
+- `make signoff` from a clean checkout: every stage, the own checks and a
+  full `signoff run` in both modes at SS, TT and FF (SIGNOFF PASS), with its
+  figures in runs/signoff.csv.
 - CI: bench, coverage and mutants, the flow through placement, early
   sign-off, and the project's own checks with their fault tests.
 
 Open (`signoff/pending` lists each with its figure):
 
-- Four pins over the 320 ps slew limit at SS (electrical). A buffer on the
-  routed database needs a rerouting ECO; the one tried left the detailed
-  router with over 700,000 violations (runs/runs.csv, eco-2-reroute).
-- The SRAM clock lead at FF (design review R10): 35.3 ps at the worst SRAM
-  (u_colsum_hi and u_colsum_ext) on the routed tree, against 60 ps. The tree
-  stage sets the lead from placement estimates, which read it 65 to 70 ps
-  longer at SS than the routed wires give. Hold at every SRAM input is met in
-  the sign-off at all three corners; the lead is the review's own margin.
-- `make signoff` has run stage by stage in this build (each stage from the
-  committed scripts, from an empty build folder), not yet from a clean
-  checkout in one command.
-- Survivors of the mutation check are argued in `doc/verification.rst`, not
-  proved.
+- `locked_planned_size`: the locked limits give 104,000 planned cells, twice
+  the specification's "about 52,000"; the project holds itself to 78,000
+  (1.5 x 52,000) instead.
+- Survivors of the mutation check (five: three in all logic, two in control
+  logic) are argued in `doc/verification.rst`; no tool has proved them
+  equivalent.
+- The SRAM clock taps are chosen on SS arrivals in the tree stage, with a
+  target (140 ps) sized for the 60 ps needed at FF; the lead is checked at FF
+  by the clock report, not set there.
+- The DRC deck ran on 68 of the die's 338 windows, as the sign-off draws
+  them; the other windows were not checked.
 
 ## Using it
 
