@@ -15,7 +15,7 @@ stage. Its first sign-off failed electrical only because the pending list
 still held the slew row, which nothing failed under; with the row removed
 (57a4e88) it ended SIGNOFF PASS. An earlier clean clone of 0595b88 was
 killed by the kernel for memory in detailed routing while the kept build's
-sign-off shared the machine, and was not continued.
+sign-off ran on the machine at the same time, and was not continued.
 
 Changes from full pass 1 (commits 0595b88 and 57a4e88):
 
