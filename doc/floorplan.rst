@@ -29,26 +29,35 @@ make passes them to the scripts. ``THREADS`` sets the thread count.
 Outline
 -------
 
-The core is sized from the synthesized netlist. The standard cells and the
-macros together fill 53% of it, and it is twice as wide as it is high. For the
-current netlist (``build/rfc/reports/floorplan_size.txt`` has the figures of
-each run):
+The outline is what the chip's floorplan reserves for the block, a die twice
+as wide as it is high. Inside it, the core holds the synthesized standard cells
+and the macros at 53% and keeps a margin of 2.16 um to the die's edge on every
+side. For the current netlist (``build/rfc/reports/floorplan_size.txt`` has
+the figures of each run):
 
 ================================  ==================
 Standard cells (netlist)          8,558.4 um2
 Macros (5 x 1,404.5 + 3 x 351.1)  8,075.8 um2
-Core area at 53%                  31,385.2 um2
-Core, width x height              250.56 x 125.28 um
-Die, width x height               254.88 x 129.60 um
+Core area target at 53%           31,385.2 um2
+Rows of 0.27 um                   460
+Core, width x height              252.72 x 124.20 um
+Die, width x height               257.04 x 128.52 um
+Die area                          33,034.8 um2
+Die aspect ratio                  2.000
 ================================  ==================
 
-The height is ``sqrt(31,385.2 / 2) = 125.3`` um, rounded to 464 rows of 0.27 um,
-and the width is twice that, rounded to 4,640 sites of 0.054 um. The die adds a
-margin of 2.16 um on every side. That margin is a whole number of rows (8) and
-of M4 pitches (45), so the rows and the macros' M4 pins both start on their
-grids at the core's south edge. Note that the scan swap and the repair buffers
-raise the cell area after the floorplan. In the placed block the cells and
-macros fill 57% of the core.
+With ``n`` rows of height ``h`` = 0.27 um and the margin ``m`` = 2.16 um, a 2:1
+die needs a core ``n h`` high and ``2 (n h + 2 m) - 2 m`` = ``2 n h + 2 m``
+wide. Its area ``2 h^2 n^2 + 2 m h n`` reaches the 31,385.2 um2 target at
+``n`` = 460.0, so the core is 124.20 um high and 252.72 um wide (4,680 sites of
+0.054 um), and the die is 257.04 x 128.52 um. Because ``2 n h + 2 m`` is a
+whole number of sites for any row count, the die is exactly 2:1 while the core
+is slightly wider (2.035:1). The core's 31,388.0 um2 gives 53.00% utilization.
+
+The margin is a whole number of rows (8) and of M4 pitches (45), so the rows
+and the macros' M4 pins both start on their grids at the core's south edge.
+Note that the scan swap and the repair buffers raise the cell area after the
+floorplan. In the placed block the cells and macros fill 57% of the core.
 
 Macro row
 ---------
@@ -215,7 +224,7 @@ The floorplan and place stages stop with an error when:
 ``make place-check`` runs ``scripts/check_floorplan.py`` on the floorplan and
 placed databases. It holds them and the settings of ``flow/physical.mk`` to
 the floorplan and scan targets: 53% utilization at the floorplan (within one
-point) and an aspect ratio of 2, the macro order and orientations, channels of
+point), a die aspect ratio of 2 within 0.005, the macro order and orientations, channels of
 12 to 20 um, the halos, the blockages and the solve region's density, the pin
 edges and the north order from ``flow/line_buffer_pins.txt``, supply pins on
 M9 only, signal layers within M1 to M7, scan flops for every flop, and 16

@@ -15,8 +15,12 @@ read_sdc_strict $::env(SDC_FILE)
 check_constrained
 
 # outline
-# The core is sized so that the synthesized cells and the macros fill
-# CORE_UTILIZATION percent of it, at CORE_ASPECT_RATIO width over height.
+# The die is DIE_ASPECT_RATIO times as wide as high, and the core inside it,
+# CORE_MARGIN from each edge, holds the synthesized cells and the macros at
+# CORE_UTILIZATION percent. With rows of height h, n rows and aspect a, the
+# core is a * (n h + 2 m) - 2 m wide and n h high; n is the whole number of
+# rows whose core area comes nearest the target. For a = 2 the width
+# 2 n h + 2 m is a whole number of sites, so the die is exactly 2:1.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,18 +33,21 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
+set aspect $::env(DIE_ASPECT_RATIO)
+set margin $::env(CORE_MARGIN)
 set row_height 0.27
 set site_width 0.054
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
-set sites [expr {round(sqrt($core_target * $aspect) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
+# core area a h^2 n^2 + 2 m h (a - 1) n = target
+set qa [expr {$aspect * $row_height * $row_height}]
+set qb [expr {2.0 * $margin * $row_height * ($aspect - 1.0)}]
+set rows [expr {round((-$qb + sqrt($qb * $qb + 4.0 * $qa * $core_target)) / (2.0 * $qa))}]
 set core_height [expr {$rows * $row_height}]
+set sites [expr {round(($aspect * ($core_height + 2.0 * $margin) - 2.0 * $margin) / $site_width)}]
+set core_width [expr {$sites * $site_width}]
 
 # The margin is a whole number of rows, sites and M4 pitches, so that the
 # rows and the macros' M4 pins start on their grids at the core's edges.
-set margin $::env(CORE_MARGIN)
 set die_ux [expr {$core_width + 2 * $margin}]
 set die_uy [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -58,6 +65,8 @@ puts $handle [format "macro_area_um2 %.1f" $macro_area]
 puts $handle [format "core_target_um2 %.1f" $core_target]
 puts $handle [format "core_um %.3f %.3f" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
 puts $handle [format "die_um %.3f %.3f" $die_ux $die_uy]
+puts $handle [format "die_area_um2 %.1f" [expr {$die_ux * $die_uy}]]
+puts $handle [format "die_aspect %.4f" [expr {$die_ux / $die_uy}]]
 puts $handle [format "utilization_pct %.2f" \
   [expr {100.0 * ($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]]
 close $handle

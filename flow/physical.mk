@@ -20,7 +20,7 @@ export THREADS
 
 # floorplan
 export CORE_UTILIZATION ?= 53
-export CORE_ASPECT_RATIO ?= 2
+export DIE_ASPECT_RATIO ?= 2
 export CORE_MARGIN ?= 2.16
 export MACRO_CHANNEL ?= 15
 export MACRO_HALO ?= 1.08

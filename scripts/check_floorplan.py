@@ -11,8 +11,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # targets
 UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 1.0
-ASPECT_RATIO = 2.0
-ASPECT_TOLERANCE = 0.02
+DIE_ASPECT_RATIO = 2.0
+DIE_ASPECT_TOLERANCE = 0.005
 CHANNEL_UM = (12.0, 20.0)
 SOLVE_DENSITY_SLACK_PCT = 10.0
 SCAN_CHAINS = 16
@@ -32,7 +32,7 @@ MACRO_ROW = [
 ]
 FACING_PAIRS = [("u_history_lo", "u_history_hi"), ("u_colsum_lo", "u_colsum_hi"), ("u_upsample_mem", "u_coef_mem")]
 WEST_PORTS = re.compile(r"^(h\w+|core_clk|fabric_clk|core_rst_n|fabric_rst_n|scan_en|test_mode|scan_in|scan_out)(\[\d+\])?$")
-SETTINGS = ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_HALO", "SOLVE_DENSITY", "NORTH_PIN_LIST",
+SETTINGS = ("CORE_UTILIZATION", "DIE_ASPECT_RATIO", "MACRO_HALO", "SOLVE_DENSITY", "NORTH_PIN_LIST",
             "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS", "SCAN_ENABLE_PORT")
 
 
@@ -144,8 +144,14 @@ def check_outline(report, block, settings):
                  f"(cells and macros; taps add {taps:.2f}%), target {UTILIZATION_PCT}%")
     report.check("utilization setting", float(settings["CORE_UTILIZATION"]) == UTILIZATION_PCT,
                  f"CORE_UTILIZATION = {settings['CORE_UTILIZATION']}")
-    report.check("aspect ratio", abs(width / height - ASPECT_RATIO) <= ASPECT_TOLERANCE,
-                 f"{width / height:.3f} width over height, target {ASPECT_RATIO}")
+    die = block.getDieArea()
+    die_width, die_height = um(block, die.dx()), um(block, die.dy())
+    report.check("die aspect ratio", abs(die_width / die_height - DIE_ASPECT_RATIO) <= DIE_ASPECT_TOLERANCE,
+                 f"{die_width / die_height:.4f} width over height of the {die_width:.2f} x {die_height:.2f} um die, "
+                 f"target {DIE_ASPECT_RATIO} +/- {DIE_ASPECT_TOLERANCE}")
+    report.check("aspect setting", float(settings["DIE_ASPECT_RATIO"]) == DIE_ASPECT_RATIO,
+                 f"DIE_ASPECT_RATIO = {settings['DIE_ASPECT_RATIO']}")
+    report.note("core aspect ratio", f"{width / height:.4f} width over height (the die is 2:1, the margin is even)")
 
 
 def check_macros(report, block, settings, floorplan):

@@ -89,3 +89,14 @@ max = 2.0
 [[goal]]
 figure = "bench_compose_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 53% starting utilization, die twice as wide as high
+[[goal]]
+figure = "die_area_um2"
+max = 33100
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.995
+max = 2.005

@@ -83,6 +83,10 @@ plant grown_core "$floorplan" '
 set core [$block getCoreArea]
 $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] + 30000}]]'
 
+plant square_die "$floorplan" '
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 2160}]]'
+
 plant signals_on_m8 "$placed" '
 $block setMaxRoutingLayer 8'
 
@@ -122,5 +126,7 @@ expect 1 "FAIL solve region density limit" "no density limit in the solve region
 expect 1 "FAIL cells clear of macro halos" "a flop inside a macro halo" "$floorplan" "$work/cell_in_halo.odb"
 expect 1 "FAIL scan chains" "two chains stitched instead of sixteen" "$floorplan" "$work/two_chains.odb"
 expect 1 "FAIL utilization:" "a core grown beyond the utilization target" "$work/grown_core.odb" "$placed"
+expect 1 "FAIL die aspect ratio" "a die 2.16 um taller than 2:1" "$work/square_die.odb" "$placed"
+DIE_ASPECT_RATIO=1.9 expect 1 "FAIL aspect setting" "a flow setting off the die aspect ratio" "$floorplan" "$placed"
 CORE_UTILIZATION=60 expect 1 "FAIL utilization setting" "a flow setting off the utilization target" "$floorplan" "$placed"
 exit $((failures > 0))
