@@ -6,13 +6,14 @@ THREADS ?= 8
 SOLVE_MULTIPLIERS ?= 6
 export THREADS SOLVE_MULTIPLIERS
 
-.PHONY: all ci model cases checks check-tests signoff final-check final-clock-report scan-shift clean
+.PHONY: all ci model cases checks check-tests unit signoff final-check final-clock-report scan-shift clean
 
 all: place
 
 include flow/synthesis.mk
 include flow/physical.mk
 include flow/backend.mk
+include flow/handoff.mk
 
 # Model and test inputs
 model:
@@ -32,9 +33,15 @@ checks: synth
 check-tests:
 	bash tests/checks/run.sh
 
+# Unit benches, built in $(BUILD)/unit. UNIT_RTL=FILE builds them with FILE in place of the rtl/ file of its
+# name, and UNIT_BENCHES picks some of top, backend, boxsum and solve.
+unit:
+	BUILD=$(BUILD)/unit THREADS=$(THREADS) UNIT_RTL="$(UNIT_RTL)" tests/unit/run.sh $(UNIT_BENCHES)
+
 # CI: bench, flow through global placement, early sign-off, floorplan targets
 ci:
 	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) unit
 	$(MAKE) place-check
 	$(MAKE) checks
 	$(MAKE) check-withdrawn

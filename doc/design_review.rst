@@ -5,7 +5,7 @@ The plan was reviewed before design work by engineers who had no part in it and
 had only the requirements and the plan. They worked concrete cases through it
 and reported faults with a failing case each. A second review of the plan added
 cases S1 to S4. Every fault below is fixed in the specification, and each row
-names the bench run (``+test=NAME``) or flow run that covers it.
+names the testbench run (``+test=NAME``), unit bench or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ names the bench run (``+test=NAME``) or flow run that covers it.
        the first word of guide row min(2y + 11, height - 1), and the line
        buffer keeps serving the guide while compose waits. A 16-set FIFO takes
        up the phase within a row.
-     - ``workload`` (compose at the bound), ``compose_early``
+     - ``workload`` (compose at the bound), ``early``
    * - R2
      - A skid entry on ``compose_ready`` accepts one compose word after the
        sets have run out. With a 500-cycle gap in the guide that word waits
@@ -33,7 +33,8 @@ names the bench run (``+test=NAME``) or flow run that covers it.
      - high
      - ``compose_ready`` is a register set only when the next word's set will
        exist in the next cycle. No skid entry on compose.
-     - ``stalls``, with the latency of every compose word asserted
+     - ``stalls``, with the latency of every compose word checked while
+       ``result_ready`` stays high
    * - R3
      - An AHB-Lite access in the first fabric cycle after reset was lost,
        because a reset synchronizer held the register block in reset while
@@ -41,7 +42,7 @@ names the bench run (``+test=NAME``) or flow run that covers it.
      - high
      - ``fabric_rst_n`` is released synchronously by the fabric and used
        directly as a synchronous reset.
-     - ``reset_fabric``: a write and a read in the first cycle after release,
+     - ``fabric_reset``: a write and a read in the first cycle after release,
        checked by value
    * - R4
      - Five padding rows with ``guide_ready`` low at every stripe end cost 2.04
@@ -50,7 +51,7 @@ names the bench run (``+test=NAME``) or flow run that covers it.
      - The padding passes overlap the next stripe's first four low-resolution
        rows, and the new column sums are built when its row 4 enters. Only a
        settings update drains first.
-     - ``workload``: cycles per pixel over back-to-back stripes
+     - ``workload``: cycles per pixel over three back-to-back 512 x 32 stripes
    * - R5
      - With a 4-pixel mean color and a background count, subject color leaked
        into the background fill: three red subject pixels and one blue
@@ -70,8 +71,10 @@ names the bench run (``+test=NAME``) or flow run that covers it.
      - ``u_pair_mem`` was given 2 to 3 accesses a slot, but odd rows need 5.
      - medium
      - 3 accesses a slot in even rows and 5 in odd rows.
-     - Memory access table of the specification; the memory model of the unit
-       tests checks one access per cycle
+     - Memory access table of the specification; the box-sum unit bench
+       (``make unit``), whose single-port memory model takes one access a
+       cycle, with the accesses of each slot phase recorded in its
+       ``overlap_wide`` case
    * - R8
      - With cofactors cut to 18 bits a rank-one window loses the determinant
        to cancellation: at regularization 1, a_r came out 0.0057 for 0.01046.
@@ -105,7 +108,7 @@ names the bench run (``+test=NAME``) or flow run that covers it.
        the next stripe's first word has been accepted, otherwise a drain alone
        of five passes. The line buffer sends the last five quad rows once the
        stripe's last guide row has started.
-     - ``last_stripe``
+     - ``drain``
    * - S2
      - A new blur value taken at the next stripe's start was applied to the
        last eleven pixel rows of the previous stripe, and a changed height had
@@ -113,7 +116,7 @@ names the bench run (``+test=NAME``) or flow run that covers it.
      - high
      - Any settings update drains the previous stripe before it is taken, and
        the blur value travels with each coefficient set.
-     - ``settings_change`` (each register changed alone between back-to-back
+     - ``settings`` (each register changed alone between back-to-back
        stripes)
    * - S3
      - A read whose address phase meets the data phase of a write to the same
@@ -128,4 +131,4 @@ names the bench run (``+test=NAME``) or flow run that covers it.
      - The line buffer is reset with the core and restarts both streams at the
        first word of a stripe. The block drops guide words until a start of
        stripe.
-     - ``reset_core``
+     - ``core_reset``

@@ -112,8 +112,10 @@ Runs
 =================================  ===========================================================  ===============================================
 Run                                Stimulus                                                     Covers
 =================================  ===========================================================  ===============================================
-``+test=workload``                 four back-to-back 128 x 64 portrait stripes, equal           guide rate, sustained rate of both streams,
-                                   settings, compose at the bound, no stalls                    throughput and latency figures, power activity
+``+test=workload``                 three back-to-back 512 x 32 stripes, cut from one 64 x 512   guide rate, sustained rate of both streams at
+                                   portrait at rows 0, 16 and 32, equal settings, compose at    the widest stripe (all 256 words of each
+                                   the bound, no stalls                                         memory), throughput and latency figures,
+                                                                                                power activity
 ``+test=stalls +seed=N``           three 96 x 32 stripes with gaps on guide and compose (25     every result under backpressure, late compose,
                                    and 20 percent), withdrawn words, ``result_ready`` low 20    ignored bits 30:26, stray start bits, words
                                    percent with long stalls, ignored bits and stray start       dropped before a start word
@@ -148,7 +150,13 @@ Run                                Stimulus                                     
 =================================  ===========================================================  ===============================================
 
 Each run's output names the time and the stripe that completes. All twelve
-runs take about 4 s of Verilator time together on the RTL.
+runs take about 4 s of Verilator time together on the RTL (3.7 s in the bench
+check of ``signoff run signoff/rfc.toml --only bench``). The workload is the
+longest run after ``+test=limits``: it simulates 110 us, where the earlier
+workload of four 128 x 64 stripes simulated 69 us, and the twelve runs
+together simulate 611 us instead of 570 us. The gate-level simulation of the
+sign-off repeats every run on the netlist, so its simulated time grows by the
+same 7 percent.
 
 Figures
 ~~~~~~~
@@ -157,19 +165,42 @@ Every run prints ``FIGURE compose_latency_cycles``, the largest latency that it
 checked. The workload also prints ``stream_cycles``, the cycles from the
 transfer of the first result word of the second stripe to that of the first
 result word of the last stripe, and ``stream_pixels``, the result words
-transferred in that span (the words of the second and third stripes, 16,384).
-Their ratio is the sustained cycles per pixel. ``stream_start_ns`` and
-``stream_end_ns`` give the same window in time, for the power analysis of the
-workload's activity. ``guide_cycles`` and ``guide_words`` are the same span on
-the guide stream, from the first guide word of the second stripe to the first
-of the last.
+transferred in that span (the words of the second stripe, 16,384). Their ratio
+is the sustained cycles per pixel. The span holds the end of the second stripe,
+where the box-sum's padding passes overlap the first rows of the third.
+``stream_start_ns`` and ``stream_end_ns`` give the same window in time, for the
+power analysis of the workload's activity. ``guide_cycles`` and ``guide_words``
+are the same span on the guide stream, from the first guide word of the second
+stripe to the first of the last.
+
+The figures of the bench check (``signoff run signoff/rfc.toml --only bench``)
+with the present workload, and with the earlier one of four 128 x 64 stripes
+on the same testbench and RTL:
+
+============================  ==================  ==================
+Figure                        512 x 32, three     128 x 64, four
+============================  ==================  ==================
+``stream_cycles``             32,768              32,768
+``stream_pixels``             16,384              16,384
+cycles per pixel              2.0                 2.0
+``guide_cycles``              32,768              32,768
+``guide_words``               16,384              16,384
+``compose_latency_cycles``    7 (7 to 8 in all    7 (7 to 8 in all
+                              runs)               runs)
+``stream_start_ns``           44,315.9            19,499.9
+``stream_end_ns``             77,083.9            52,267.9
+============================  ==================  ==================
+
+The power figure of signoff-3 (69.2 mW at TT) was taken on the earlier
+workload's window. The next sign-off takes its activity from the present one.
 
 Solve exponents
 ~~~~~~~~~~~~~~~
 
 The shared exponents of the solve engine select shifts and leading-one
 detectors that only some windows reach, so we check with the model which
-values the runs reach. Over the 58,260 windows of all runs:
+values the runs reach (``python3 tests/gen_cases.py --exponents`` prints
+them). Over the 62,356 windows of all runs:
 
 ========  ==========  ================================  ===============================
 Value     Reached     Lowest in                         Highest in
@@ -195,19 +226,28 @@ Mutation check
 ~~~~~~~~~~~~~~
 
 The sign-off's mutation check (30 mutants over all modules, 20 in control
-logic) catches 27 of 30 and 18 of 20 with these runs (``signoff run --only
-coverage,mutants`` on the RTL with the early column-sum controls). Two more
-control mutants are proved equivalent. The mutant that lets the solve engine's
-``coefficients_valid`` last a whole slot is caught by ``+test=odd_sizes``.
-The top's count of windows in the solve engine then loses 7 for each window,
-which cancels only over a multiple of 8 windows. After the two 34 x 34 stripes
-(578 windows) the count is not zero, so the stripe never ends, the size update
-is never taken and the watchdog stops the run. The mutant that reads 0
-for ``s2 = 6`` is caught by the green edge ramp of ``+test=solve_range``, and
-the one that never lets the box-sum overlap two stripes by the sustained rate
-check of the workload (37,888 cycles for 16,384 result words).
+logic) runs the testbench alone, and catches 27 of 30 and 18 of 20 with these
+runs (``signoff run signoff/rfc.toml --only bench,coverage,mutants`` with the
+workload of three 512 x 32 stripes, the same counts as with the earlier one).
+Two more control mutants are proved equivalent. The mutant that lets the solve
+engine's ``coefficients_valid`` last a whole slot is caught by
+``+test=odd_sizes``. The top's count of windows in the solve engine then loses
+7 for each window, which cancels only over a multiple of 8 windows. After the
+two 34 x 34 stripes (578 windows) the count is not zero, so the stripe never
+ends, the size update is never taken and the watchdog stops the run. The
+mutant that reads 0 for ``s2 = 6`` is caught by the green edge ramp of
+``+test=solve_range``, and the one that never lets the box-sum overlap two
+stripes by the sustained rate check of the workload (43,008 cycles for 16,384
+result words, 2.625 a word, where the earlier workload gave 37,888). The
+reducer's ``pair_x[6]`` held at 0 needs a stripe wider than 128 pixels, and the
+check now names the workload as the run that catches it, where it named
+``+test=limits`` before.
 
-Five mutants survive, and no test at the ports can catch them:
+Five mutants survive, and no test at the ports can catch them. Three of them
+change a unit's own behaviour, and a unit bench catches each (section "Unit
+benches"). ``tests/unit/mutants.sh`` writes each mutant into a copy of its RTL
+file under ``build/unit/mutants`` and runs the bench on that copy through
+``UNIT_RTL``. The same bench passes on the RTL as written.
 
 * The saturation window of the coefficient scaling for bit 20 of the
   product (``right_shift <= 5`` read as ``<= 7``) changes a result only for a
@@ -215,6 +255,13 @@ Five mutants survive, and no test at the ports can catch them:
   ``|a| <= sqrt(var(p) / (4 eps)) <= 0.25`` matte units per color unit,
   because ``var(p) <= 16``, so ``|A_i| <= 4096`` up to the few steps of error
   of the fixed-point solve. No window of the runs has a right shift below 22.
+  The solve bench drives ``rfc_solve_scale`` directly with 3,216 operand
+  sets, most of them at shifts 6 and 7 with ``|A|`` from 2^13 up to and past
+  the limits, and compares each result with step 6 of the specification. On
+  the mutant (``scale_window_bit20``) 401 of them fail, for example
+  ``value[35:15] 000020 shifted 4000 right_shift 6: result 7fff, expected
+  4000``. The random windows of the same bench also see it (2 windows at five
+  multipliers and 1 at six).
 * The fallback for ``D <= 0``. Before normalization the matrix is
   ``6561 Sigma + E I`` with ``Sigma`` positive semidefinite, so its smallest
   eigenvalue is at least ``E``. At ``REG_MIN`` the largest entry is below
@@ -225,6 +272,17 @@ Five mutants survive, and no test at the ports can catch them:
   (with ``s2 = 0``, ``D`` is ``det(c)`` itself).
   A larger regularization only widens the margin. (``D = 0`` would need no
   flag, as it gives ``A_i = 0`` on its own.)
+  The solve bench sends eight windows with ``D <= 0`` through the engine at
+  five, six and seven multipliers and expects ``A_i = 0`` and the mean matte
+  of step 8. Three are two-color windows at ``E = 0``, where truncation takes
+  ``D`` below 0, one is flat with ``D = 0``, and four have indefinite
+  covariances that no window of pixels has. Only the last four show the
+  mutant (``fallback_stuck``), which fails 4 of the 8 at every multiplier
+  count. A window of pixels reaches ``D <= 0`` only through truncation at
+  small ``E``, and its numerators are then near 0 as well, so the engine
+  gives about the same result with or without the fallback. The random
+  windows of the bench, which include indefinite sums, fail 616, 615 and 385
+  times at five, six and seven multipliers.
 * The first stage of the core reset synchronizer without its reset. The core
   reset then ends one edge earlier after the release, and after a short pulse
   it lasts one edge instead of two. Every register with a reset is reset on
@@ -234,13 +292,22 @@ Five mutants survive, and no test at the ports can catch them:
   several fabric cycles, and the interface ties no port event to a fixed
   cycle after release. The testbench checks the outputs low up to the third
   edge after release, which both versions meet.
+  The top bench (``tb_infrastructure``) releases the reset at random points
+  and expects ``rst`` high after the first edge and low after the second, and
+  sends 20 pulses that contain no clock edge, which must last two edges. On
+  the mutant (``reset_first_stage``) 40 of its 7,492 checks fail, every
+  release (``reset released on the second edge, seen on edge 1``) and every
+  pulse at its first edge (``short pulse: still asserted after the first
+  edge``). The release check was in the bench before, and the pulses are new.
 * The box-sum's ``tail_closes`` loaded at every column of a pass but the last,
   instead of at the last. The value that it loads depends only on the pass
   kind and ``closing``, which change only at the end of a pass, and in the
   four tail slots it loads its own value again. Because every pass has at
   least 16 columns, the register holds the same value as before whenever it
   is read, in the tail slots of the next pass. The mutant is equivalent, but
-  the proof does not finish on the whole design.
+  the proof does not finish on the whole design. The box-sum unit bench
+  passes on it too (``tests/unit/run.sh boxsum`` with the mutant in
+  ``UNIT_RTL``).
 * The box-sum's ``front_work_next`` held at 1 outside a launch, so that the
   early column-sum controls are decoded as if every slot carried a column.
   The difference is in slots whose column does no work (flush, tail and
@@ -250,7 +317,8 @@ Five mutants survive, and no test at the ports can catch them:
   the column sums back exactly after phase 3. The sums are written to memory
   only at the end of a working slot, and reloaded from memory at the end of
   every slot, so no port sees the change. This reasoning is not a proof run
-  by a tool; a test cannot catch the mutant.
+  by a tool. The box-sum unit bench passes on it too, run in the same way,
+  because it sees the same window sums.
 
 Not simulated
 ~~~~~~~~~~~~~
@@ -266,3 +334,61 @@ Not simulated
   core, which the interface does not tie to a cycle.
 * Scan shift and ``scan_out`` are not exercised.
 * Only one clock ratio (1.0 ns and 2.5 ns) is run.
+
+Unit benches
+------------
+
+The unit benches drive one unit, or a few, at their own ports and compare
+them with the model or with the specification's arithmetic. They reach what
+the testbench cannot, such as operands that no stripe produces or a reset
+released at any point of a clock cycle. ``make unit`` runs all four through
+``tests/unit/run.sh`` and builds them in ``build/unit``:
+
+===========  =====================================  ==============================================
+Bench        Units                                  Contents
+===========  =====================================  ==============================================
+``top``      ``rfc_registers``, ``rfc_settings``,   settings handshake with the core at 1 ns and at
+             ``rfc_synchronizer``,                  7 ns, synchronizer latency, reset release and
+             ``rfc_reset_sync``,                    short reset pulses, test mode, clock gate,
+             ``rfc_clock_gate``, memory wrappers    memory wrappers
+``backend``  ``rfc_normalizer``, ``rfc_upsampler``  vectors from the model, at 8- and 9-cycle slots
+             (8- and 9-cycle slots),
+             ``rfc_compositor``
+``boxsum``   ``rfc_reducer``, ``rfc_boxsum``        every window sum and flush token against the
+                                                    model, in ten cases of stripes, gaps and
+                                                    stalls (``--quick``)
+``solve``    ``rfc_solve`` at five, six and seven   12,984 windows for each count against the
+             multipliers, ``rfc_solve_scale``       model with slot gaps and resets, eight windows
+                                                    with ``D <= 0``, 3,216 scaling vectors, the
+                                                    reciprocal's properties, lint
+===========  =====================================  ==============================================
+
+Every bench ends with a line ``N passed, N failed``. The run fails when a
+bench exits with an error, prints no such line or passes nothing, so a missing
+Verilator, a compile error or a crash fails ``make unit`` as well. The benches
+run one after another, each with at most ``THREADS`` jobs. From an empty
+folder, ``make unit THREADS=4`` took 2 min 24 s (top 60 s, backend 26 s,
+box-sum 16 s, solve 41 s). Without ``--quick`` the box-sum bench adds a
+512 x 4094 stripe and four more random cases, which take far longer, so
+``make unit`` leaves them out.
+
+``UNIT_RTL`` takes files that replace the RTL files of the same names in every
+bench that compiles them, and ``UNIT_BENCHES`` picks benches. A planted fault
+is run like this, with the first stage of the reset synchronizer left without
+its reset:
+
+.. code-block:: text
+
+   $ make unit THREADS=4 UNIT_BENCHES=top \
+       UNIT_RTL=build/unit/mutants/reset_first_stage/rfc_reset_sync.sv
+     source .../unit/mutants/reset_first_stage/rfc_reset_sync.sv in place of rtl/rfc_reset_sync.sv
+     settings: PASS
+     settings_slow_core: PASS
+     ERROR at 5.510 ns: reset released on the second edge, seen on edge 1
+     ...
+     infrastructure: FAIL (exit 0, see .../unit/unit_top/infrastructure.log)
+   top: FAIL (exit 1, 2 passed, 1 failed, 42 s, see .../unit/top.log)
+   UNIT FAIL (1 of 1 benches)
+
+``tests/unit/mutants.sh`` does this for the three survivors of the mutation
+check that a unit can show (section "Mutation check").

@@ -198,11 +198,17 @@ def canvas_stripes(image, trimap, width, **settings):
             for x in range(0, trimap.shape[1], width)]
 
 
+def row_stripes(image, trimap, height, rows, **settings):
+    return [Stripe(image[y:y + height], trimap[y:y + height], **settings) for y in rows]
+
+
 def run_cases(rng):
     runs = {}
 
+    # Three stripes at the widest width, back to back. The scene is the first draw from rng and keeps
+    # its earlier size, so that every later run keeps its scene, and the stripes overlap in it.
     scene = portrait(rng, 64, 512, softness=5.0)
-    runs["workload"] = canvas_stripes(*scene, 128, regularization=2601, blur=192, label="portrait")
+    runs["workload"] = row_stripes(*scene, 32, (0, 16, 32), regularization=2601, blur=192, label="portrait")
 
     stalls = canvas_stripes(*portrait(rng, 32, 96), 96, regularization=900, blur=256,
                             dirty=True, junk=3, label="portrait")
@@ -355,18 +361,74 @@ def write_run(out, name, stripes, rng, multipliers):
     return len(guide), len(results)
 
 
+# Solve exponents that the runs reach, by steps 1 to 6 of the specification
+
+def window_exponents(sums, scaled, multipliers):
+    colors = (sums["r"], sums["g"], sums["b"])
+    pairs = (("rr", 0, 0), ("rg", 0, 1), ("rb", 0, 2), ("gg", 1, 1), ("gb", 1, 2), ("bb", 2, 2))
+    covariance = [81 * sums[key] - colors[i] * colors[j] + (scaled if i == j else 0) for key, i, j in pairs]
+    cross = [81 * sums[key] - color * sums["p"] for key, color in zip(("rp", "gp", "bp"), colors)]
+    s1 = max(0, rfc_model.magnitude_bits(covariance) - 17)
+    c00, c01, c02, c11, c12, c22 = (value >> s1 for value in covariance)
+    s3 = max(0, rfc_model.magnitude_bits(cross) - 17)
+    v0, v1, v2 = (value >> s3 for value in cross)
+    cofactors = [c11 * c22 - c12 * c12, c00 * c22 - c02 * c02, c00 * c11 - c01 * c01,
+                 c02 * c12 - c01 * c22, c01 * c12 - c02 * c11, c01 * c02 - c00 * c12]
+    s2 = max(0, rfc_model.magnitude_bits(cofactors) - (34 if multipliers == 7 else 17))
+    a00, a11, a22, a01, a02, a12 = (value >> s2 for value in cofactors)
+    determinant = c00 * a00 + c01 * a01 + c02 * a02
+    exponents = {"s1": s1, "s2": s2, "s3": s3}
+    if determinant > 0:
+        numerators = [v0 * a00 + v1 * a01 + v2 * a02, v0 * a01 + v1 * a11 + v2 * a12,
+                      v0 * a02 + v1 * a12 + v2 * a22]
+        exponents["s4"] = max(0, rfc_model.magnitude_bits(numerators) - 17)
+        exponents["k"] = determinant.bit_length()
+        exponents["h"] = exponents["s4"] + s3 - s1 - exponents["k"] - 2
+    return exponents
+
+
+def report_exponents(runs, multipliers):
+    seen = {name: {} for name in ("s1", "s2", "s3", "s4", "k", "h")}
+    windows = fallbacks = largest = 0
+    for name, stripes in runs.items():
+        for number, stripe in enumerate(stripes):
+            pixels = pack(None, stripe.image, stripe.trimap, dirty=False)
+            scaled = rfc_model.regularization_scaled(rfc_model.stored_regularization(stripe.regularization))
+            lowres = rfc_model.reduce_stripe(pixels, stripe.width, stripe.height)
+            for row in rfc_model.window_rows(rfc_model.window_sum_arrays(lowres)):
+                for sums in row:
+                    windows += 1
+                    exponents = window_exponents(sums, scaled, multipliers)
+                    fallbacks += "k" not in exponents
+                    for key, value in exponents.items():
+                        seen[key].setdefault(value, set()).add(f"{name} {number} ({stripe.label})")
+                    coefficients = rfc_model.solve_window(sums, scaled, multipliers)
+                    largest = max(largest, *(abs(value) for value in coefficients[:3]))
+    print(f"{windows} windows, {fallbacks} with D <= 0, largest |A_i| {largest}")
+    for key, values in seen.items():
+        low, high = min(values), max(values)
+        missing = [value for value in range(low, high + 1) if value not in values]
+        print(f"{key}: {low} to {high}, missing {missing or 'none'}; lowest in {sorted(values[low])[:4]}, "
+              f"highest in {sorted(values[high])[:4]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--multipliers", type=int, choices=(5, 6, 7),
                         help="SOLVE_MULTIPLIERS of the design (default: read from rtl/)")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--only", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--exponents", action="store_true",
+                        help="print the solve exponents that the runs reach, and write nothing")
     args = parser.parse_args()
 
     multipliers = multiplier_count(args.multipliers)
-    args.out.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(20240)
     runs = run_cases(rng)
+    if args.exponents:
+        report_exponents(runs, multipliers)
+        return
+    args.out.mkdir(parents=True, exist_ok=True)
     for name, stripes in runs.items():
         # every run draws from its own generator, so one run can be rewritten alone
         run_rng = np.random.default_rng([20240, sum(map(ord, name))])

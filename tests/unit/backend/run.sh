@@ -1,6 +1,6 @@
 #!/bin/bash
 # Builds and runs the unit testbenches of the normalizer, upsampler and compositor with Verilator.
-# Usage: tests/unit/backend/run.sh [SEED]    (BUILD and THREADS may be set in the environment)
+# Usage: tests/unit/backend/run.sh [SEED]    (BUILD, THREADS and UNIT_RTL may be set in the environment)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -13,7 +13,9 @@ cd "$root"
 passed=0
 failed=0
 
-# Vectors from the model
+# Vectors from the model. The benches run in the vector folder, so the build path is made absolute.
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
 vectors=$build/vectors_$seed
 if ! ${PYTHON:-python3} "$here/make_vectors.py" "$vectors" --seed "$seed" > "$build/vectors.log" 2>&1; then
   echo "vectors: FAIL (see $build/vectors.log)"
@@ -24,6 +26,7 @@ fi
 # Sources: the package, the units, the clock gate and the kit cell's behavioural model
 rtl=(rtl/rfc_pkg.sv rtl/rfc_clock_gate.sv tests/unit/top/ICGx1_ASAP7_75t_L.v
      rtl/rfc_normalizer.sv rtl/rfc_upsampler.sv rtl/rfc_compositor.sv)
+source "$root/tests/unit/replace_rtl.sh"
 
 run_bench() {
   local name=$1 bench=$2

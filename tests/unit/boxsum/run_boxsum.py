@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
 """Unit test of rfc_reducer and rfc_boxsum against the bit-true model.
 
-Builds the bench with Verilator in build/unit_boxsum, runs every case, and
-compares each window and flush token with the model's window sums.
+Builds the bench with Verilator in $BUILD/unit_boxsum (build/unit_boxsum by
+default), runs every case, and compares each window and flush token with the
+model's window sums. Each file of UNIT_RTL takes the place of the rtl/ file of
+its name, and THREADS bounds the jobs.
 """
 
 import argparse
 import concurrent.futures
+import hashlib
+import os
 import pathlib
 import random
 import shutil
@@ -20,7 +24,8 @@ sys.path.insert(0, str(ROOT / "model"))
 import rfc_model  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "unit_boxsum"
+BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build")).resolve() / "unit_boxsum"
+THREADS = max(1, int(os.environ.get("THREADS", "2")))
 
 SOURCES = [
     "rtl/rfc_pkg.sv",
@@ -98,20 +103,41 @@ def expected_arrays(words, stripe):
     return np.stack([arrays[key].reshape(-1) for key in SUM_KEYS], axis=1)
 
 
+def sources():
+    replacements = {f"rtl/{pathlib.Path(name).name}": pathlib.Path(name).resolve()
+                    for name in os.environ.get("UNIT_RTL", "").split()}
+    chosen = []
+    for source in SOURCES:
+        if source in replacements:
+            print(f"source {replacements[source]} in place of {source}")
+        chosen.append(replacements.get(source, ROOT / source))
+    return chosen
+
+
 def build(slot_cycles):
     folder = BUILD / f"slot{slot_cycles}"
     binary = folder / "tb_boxsum"
-    sources = [ROOT / source for source in SOURCES]
-    if binary.exists() and all(binary.stat().st_mtime > source.stat().st_mtime for source in sources):
-        return binary
+    stamp = folder / "sources.sha256"
+
     if shutil.which("verilator") is None:
         raise RuntimeError("verilator is not installed")
-    command = ["verilator", "--binary", "--timing", "-j", "2", "-O2", "-Wno-fatal", "-Wno-TIMESCALEMOD",
+
+    # A binary is reused only when it was built from the same files with the same contents
+    files = sources()
+    digest = hashlib.sha256()
+    for source in files:
+        digest.update(str(source).encode() + b"\0" + source.read_bytes())
+    if binary.exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
+        return binary
+    folder.mkdir(parents=True, exist_ok=True)
+    stamp.unlink(missing_ok=True)
+    command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "-O2", "-Wno-fatal", "-Wno-TIMESCALEMOD",
                "--top-module", "tb_boxsum", f"-GSLOT_CYCLES={slot_cycles}", "--Mdir", str(folder),
-               "-o", "tb_boxsum"] + [str(source) for source in sources]
+               "-o", "tb_boxsum"] + [str(source) for source in files]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0 or not binary.exists():
         raise RuntimeError("verilator failed:\n" + result.stdout[-4000:] + result.stderr[-4000:])
+    stamp.write_text(digest.hexdigest())
     return binary
 
 
@@ -283,11 +309,16 @@ def main():
     if not selected:
         print("no case selected")
         return 1
-    binaries = {slot: build(slot) for slot in sorted({case.slot_cycles for case in selected})}
+    try:
+        binaries = {slot: build(slot) for slot in sorted({case.slot_cycles for case in selected})}
+    except (OSError, RuntimeError) as error:
+        print(f"FAIL build: {error}")
+        print("0 passed, 1 failed")
+        return 1
 
     passed = failed = 0
     coverage = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=THREADS) as pool:
         futures = [(case, pool.submit(run_case, case, binaries[case.slot_cycles])) for case in selected]
         for case, future in futures:
             try:

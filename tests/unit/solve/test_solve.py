@@ -17,12 +17,20 @@ with its latency, its slot alignment and its hold over the slot. The script
 also checks, for every d, the properties of the reciprocal that the RTL relies
 on, and lints the RTL with Verilator -Wall and slang.
 
+Two directed groups follow the specification alone. The coefficient scaling
+(rfc_solve_scale) is driven directly with operands at every right shift, most
+at shifts 6 and 7 with |A| of 2^13 and more, and compared with step 6. Windows
+whose determinant is not positive after the truncations of steps 2 and 3 go
+through the engine and must give the fallback of step 8.
+
 Usage: test_solve.py [--multipliers 5 6 7] [--scenes N] [--synthetic N] [--seed S]
-Builds in build/unit_solve/ (two make jobs at most). Ends with the line
-"N passed, N failed" and exits non-zero on any failure.
+Builds in $BUILD/unit_solve/ (build/unit_solve by default) with THREADS make
+jobs at most, and each file of UNIT_RTL takes the place of the rtl/ file of its
+name. Ends with the line "N passed, N failed" and exits non-zero on any failure.
 """
 
 import argparse
+import os
 import pathlib
 import subprocess
 import sys
@@ -31,7 +39,8 @@ import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 HERE = pathlib.Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "unit_solve"
+BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build")).resolve() / "unit_solve"
+THREADS = max(1, int(os.environ.get("THREADS", "2")))
 sys.path.insert(0, str(ROOT / "model"))
 import rfc_model  # noqa: E402
 
@@ -40,6 +49,10 @@ TERMS = ("r", "g", "b", "p", "rr", "rg", "rb", "gg", "gb", "bb", "rp", "gp", "bp
 RTL = ["rtl/rfc_pkg.sv", "rtl/rfc_clock_gate.sv"] + sorted(
     str(p.relative_to(ROOT)) for p in (ROOT / "rtl").glob("rfc_solve*.sv"))
 CELL_MODEL = "tests/unit/solve/ICGx1_ASAP7_75t_L.v"
+
+REPLACED = {f"rtl/{pathlib.Path(name).name}": str(pathlib.Path(name).resolve())
+            for name in os.environ.get("UNIT_RTL", "").split()}
+RTL = [REPLACED.get(name, name) for name in RTL]
 
 
 def slot_cycles(multipliers):
@@ -438,11 +451,203 @@ def expected_results(items, multipliers):
     return results, coverage
 
 
+# Coefficient scaling, step 6, on its own. Each vector holds the operands of
+# rfc_solve_scale as the engine forms them from P and h (the rounding term in
+# value, r = min(-h, 35)) and the A_i of the specification. The saturation
+# window of each bit of value matters only where that bit can differ from the
+# sign, so most vectors sit at shifts 6 and 7 with |A| of 2^13 and more.
+
+SCALE_LIMIT = 4096
+
+
+def scaled_coefficient(p, h):
+    if h >= 0:
+        return rfc_model.saturate16(p << h)
+    return rfc_model.saturate16((p + (1 << (-h - 1))) >> (-h))
+
+
+def scale_vector(p, h, zero=False):
+    right_shift = 0 if h >= 0 else min(-h, 35)
+    value = p + ((1 << (right_shift - 1)) if right_shift else 0)
+    shifted = (value >> right_shift) & 0xFFFF
+    result = 0 if zero else scaled_coefficient(p, h)
+    return (((value >> 15) & 0x1FFFFF) << 39 | shifted << 23 | right_shift << 17 | int(zero) << 16
+            | (result & 0xFFFF))
+
+
+def scale_vectors(rng):
+    vectors = []
+
+    # shifts 6 and 7: A around and beyond 2^13, 2^14 and the limits, both signs, at the rounding steps
+    for h in (-6, -7):
+        for magnitude in (1 << 13, 1 << 14, (1 << 15) - 1, 1 << 15):
+            for sign in (1, -1):
+                for offset in (-2, -1, 0, 1):
+                    a = sign * magnitude + offset
+                    for rounding in (-(1 << (-h - 1)) - 1, -(1 << (-h - 1)), (1 << (-h - 1)) - 1):
+                        vectors.append(scale_vector((a << -h) + rounding, h))
+        for _ in range(600):
+            a = int(rng.integers(1 << 13, 1 << 16)) * (1 if rng.random() < 0.5 else -1)
+            vectors.append(scale_vector((a << -h) + int(rng.integers(0, 1 << -h)), h))
+
+    # products n' * x1 as the engine makes them, at every shift and at h >= 0
+    for h in range(-40, 4):
+        for _ in range(40):
+            numerator = int(rng.integers(-(1 << 17), 1 << 17))
+            x1 = int(rng.integers(1 << 15, 1 << 17))
+            vectors.append(scale_vector(numerator * x1, h))
+
+    # the fallback clears every result
+    for _ in range(64):
+        product_value = int(rng.integers(-(1 << 17), 1 << 17)) * int(rng.integers(0, 1 << 17))
+        vectors.append(scale_vector(product_value, int(rng.integers(-36, 1)), zero=True))
+    assert len(vectors) < SCALE_LIMIT
+    return vectors
+
+
+def run_scale(seed):
+    folder = BUILD / "scale"
+    folder.mkdir(parents=True, exist_ok=True)
+    vectors = scale_vectors(np.random.default_rng(seed))
+    path = folder / "vectors.hex"
+    path.write_text(f"{len(vectors):015x}\n" + "".join(f"{vector:015x}\n" for vector in vectors))
+    cmd = ["verilator", "--binary", "-j", str(THREADS), "-Wno-fatal", "--top-module", "tb_solve_scale",
+           "--Mdir", str(folder / "obj"), "-o", "tb_solve_scale", REPLACED.get("rtl/rfc_solve_scale.sv",
+           "rtl/rfc_solve_scale.sv"), str(HERE / "tb_solve_scale.sv")]
+    build_run = subprocess.run(cmd, cwd=ROOT, capture_output=True, text=True)
+    if build_run.returncode:
+        return 0, 1, ["build failed: " + (build_run.stdout + build_run.stderr)[-800:]]
+    run = subprocess.run([str(folder / "obj" / "tb_solve_scale"), f"+vectors={path}"], capture_output=True,
+                         text=True, timeout=300)
+    lines = run.stdout.splitlines()
+    messages = [line for line in lines if line.startswith("ERROR")][:10]
+    summary = [line for line in lines if line.startswith("scale:")]
+    verdict = [line for line in lines if line in ("TEST PASS", "TEST FAIL")]
+    if run.returncode or not verdict or not summary:
+        return 0, 1, messages + [f"scale bench ended with exit {run.returncode} and no verdict"]
+    count, errors = (int(field) for field in summary[-1].split()[1::2][:2])
+    if count != len(vectors) or (verdict[-1] == "TEST PASS") != (errors == 0):
+        return 0, 1, messages + [f"the bench read {count} of {len(vectors)} vectors, {verdict[-1]}"]
+    return count - errors, errors, messages
+
+
+# Fallback, step 8, through the engine. A two-color window has a covariance of
+# rank one, so its exact determinant at E = 0 is 0, and the truncations of
+# steps 2 and 3 leave D at 0 or below it. Such a window has numerators near 0
+# as well, so its result hardly depends on the fallback. The covariances of the
+# indefinite windows cannot come from pixels, but the engine takes them, and
+# there a lost fallback gives non-zero A. Every window below has D < 0 at five,
+# six and seven multipliers, except the flat one with D = 0.
+
+def window_of(pixels):
+    sums = {t: 0 for t in TERMS}
+    for r, g, b, p in pixels:
+        values = {"r": r, "g": g, "b": b, "p": p}
+        for t in TERMS:
+            product_value = 1
+            for letter in t:
+                product_value *= values[letter]
+            sums[t] += product_value
+    return sums
+
+
+def two_color(first, second, count):
+    return window_of([first] * count + [second] * (81 - count))
+
+
+def magnitude(values):
+    combined = 0
+    for value in values:
+        combined |= abs(value)
+    return combined.bit_length()
+
+
+def determinant(sums, e, multipliers):
+    colors = (sums["r"], sums["g"], sums["b"])
+    covariance = [81 * sums[key] - colors[i] * colors[j] + (e if i == j else 0) for key, i, j in PAIRS]
+    s1 = max(0, magnitude(covariance) - 17)
+    c00, c01, c02, c11, c12, c22 = (value >> s1 for value in covariance)
+    cofactors = [c11 * c22 - c12 * c12, c00 * c22 - c02 * c02, c00 * c11 - c01 * c01,
+                 c02 * c12 - c01 * c22, c01 * c12 - c02 * c11, c01 * c02 - c00 * c12]
+    s2 = max(0, magnitude(cofactors) - (34 if multipliers == 7 else 17))
+    a00, a11, a22, a01, a02, a12 = (value >> s2 for value in cofactors)
+    return c00 * a00 + c01 * a01 + c02 * a02
+
+
+def fallback_coefficients(sums):
+    u = (sums["p"] << 14) >> 9
+    return 0, 0, 0, rfc_model.saturate16((u * 809 + 32768) >> 16)
+
+
+def indefinite(p, rr, rg, rb, gg, gb, bb, rp, gp, bp):
+    return {"r": 0, "g": 0, "b": 0, "p": p, "rr": rr, "rg": rg, "rb": rb, "gg": gg, "gb": gb, "bb": bb,
+            "rp": rp, "gp": gp, "bp": bp}
+
+
+FALLBACK_WINDOWS = (
+    (two_color((414, 43, 91, 2), (92, 409, 444, 5), 4), 0),
+    (two_color((299, 88, 377, 6), (488, 401, 145, 2), 52), 0),
+    (two_color((86, 452, 492, 8), (318, 498, 310, 4), 78), 0),
+    (two_color((100, 100, 100, 5), (100, 100, 100, 5), 81), 0),
+    (indefinite(304, 12, 20, 32, 0, 8, 28, 39719, 142, 16703), 0),
+    (indefinite(323, 256, 128, 64, 288, 128, 0, 24341, 17466, 54), 845),
+    (indefinite(368, 0, 49152, 131072, 32768, 16384, 147456, 1559, 3909, 228), 0),
+    (indefinite(372, 3584, 2560, 2048, 3584, 2560, 512, 654, 155, 12615), 52),
+)
+
+
+def run_fallback(multipliers, binary):
+    sc = slot_cycles(multipliers)
+    messages = []
+    expected = []
+    for number, (sums, e) in enumerate(FALLBACK_WINDOWS):
+        d = determinant(sums, e, multipliers)
+        want = fallback_coefficients(sums)
+        model = rfc_model.solve_window(sums, e, multipliers)
+        if d > 0 or model != want:
+            messages.append(f"fallback window {number}: D = {d}, model {model}, step 8 gives {want}")
+        expected.append((number + 1,) + want)
+    if messages:
+        return 0, len(messages), messages, 0
+
+    stim_path = BUILD / f"fallback_m{multipliers}.txt"
+    out_path = BUILD / f"fallback_output_m{multipliers}.txt"
+    with open(stim_path, "w") as f:
+        for number, (sums, e) in enumerate(FALLBACK_WINDOWS):
+            f.write(" ".join(["W", str(number + 1), str(e)] + [str(sums[t]) for t in TERMS]) + "\nG\n")
+    subprocess.run([str(binary), str(sc), str(stim_path), str(out_path)], check=True)
+
+    arrivals = []
+    outputs = {}
+    faults = []
+    for line in open(out_path):
+        fields = line.split()
+        if fields[0] == "I":
+            arrivals.append(int(fields[1]))
+        elif fields[0] == "V":
+            outputs[int(fields[1])] = tuple(int(v) for v in fields[2:])
+        elif fields[0] == "F":
+            faults.append(line.strip())
+    passed = failed = 0
+    for number, (arrival, want) in enumerate(zip(arrivals, expected)):
+        got = outputs.pop(arrival + LATENCY_SLOTS * sc, None)
+        if got == want:
+            passed += 1
+        else:
+            failed += 1
+            d = determinant(*FALLBACK_WINDOWS[number], multipliers)
+            messages.append(f"fallback window {number} (D = {d}): got {got}, want {want}")
+    messages += faults + [f"output at {cycle} with no window" for cycle in outputs]
+    failed += len(faults) + len(outputs) + (len(arrivals) != len(expected))
+    negative = sum(determinant(sums, e, multipliers) < 0 for sums, e in FALLBACK_WINDOWS)
+    return passed, failed, messages, negative
+
+
 # Build and run
 
 def build(multipliers):
     obj = BUILD / f"obj_m{multipliers}"
-    cmd = ["verilator", "--cc", "--exe", "--build", "-j", "2", "-O2", "--x-assign", "unique",
+    cmd = ["verilator", "--cc", "--exe", "--build", "-j", str(THREADS), "-O2", "--x-assign", "unique",
            "--x-initial", "unique", "-Wno-fatal", "--top-module", "rfc_solve",
            f"-GSOLVE_MULTIPLIERS={multipliers}", f"-GSLOT_CYCLES={slot_cycles(multipliers)}",
            "--Mdir", str(obj), "-o", "tb_solve"] + RTL + [CELL_MODEL, str(HERE / "tb_solve.cpp")]
@@ -487,7 +692,7 @@ def stimulus(rng, count):
     return commands
 
 
-def run(multipliers, scenes, synthetic_count, seed):
+def run(multipliers, binary, scenes, synthetic_count, seed):
     rng = np.random.default_rng(seed + multipliers)
     sc = slot_cycles(multipliers)
     drawn = windows(rng, scenes)
@@ -515,7 +720,6 @@ def run(multipliers, scenes, synthetic_count, seed):
             else:
                 f.write("G\n")
 
-    binary = build(multipliers)
     subprocess.run([str(binary), str(sc), str(stim_path), str(out_path)], check=True)
 
     # The harness reports arrivals (I) in stimulus order, outputs (V), faults (F).
@@ -597,14 +801,50 @@ def main():
         print("reciprocal: " + fault)
     total_failed += len(faults)
     total_passed += len(faults) == 0
+    for name, path in REPLACED.items():
+        print(f"source {path} in place of {name}")
+
+    try:
+        passed, failed, messages = run_scale(args.seed)
+    except OSError as error:
+        passed, failed, messages = 0, 1, [f"could not run: {error}"]
+    print(f"scaling: {passed} vectors matched, {failed} failed")
+    for message in messages:
+        print("  " + message)
+    total_passed += passed
+    total_failed += failed
+
     for multipliers in args.multipliers:
-        warnings = lint(multipliers)
+        try:
+            warnings = lint(multipliers)
+        except OSError as error:
+            warnings = [f"could not run: {error}"]
         for w in warnings:
             print(f"SOLVE_MULTIPLIERS {multipliers} lint: {w}")
         total_failed += len(warnings)
-        passed, failed, messages, coverage, count, cycles = run(multipliers, args.scenes, args.synthetic, args.seed)
+        try:
+            binary = build(multipliers)
+        except subprocess.CalledProcessError as error:
+            print(f"SOLVE_MULTIPLIERS {multipliers}: build failed, verilator exit {error.returncode}")
+            total_failed += 1
+            continue
+        except OSError as error:
+            print(f"SOLVE_MULTIPLIERS {multipliers}: build failed: {error}")
+            total_failed += 1
+            continue
+
+        passed, failed, messages, coverage, count, cycles = run(multipliers, binary, args.scenes, args.synthetic,
+                                                                args.seed)
         print(f"SOLVE_MULTIPLIERS {multipliers}: {count} windows in {cycles} cycles, {passed} matched, "
               f"{failed} failed; {coverage}")
+        for message in messages:
+            print("  " + message)
+        total_passed += passed
+        total_failed += failed
+
+        passed, failed, messages, negative = run_fallback(multipliers, binary)
+        print(f"SOLVE_MULTIPLIERS {multipliers} fallback: {len(FALLBACK_WINDOWS)} windows with D <= 0 "
+              f"({negative} below 0), {passed} matched, {failed} failed")
         for message in messages:
             print("  " + message)
         total_passed += passed

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Builds and runs the unit testbenches of the top-level infrastructure with Verilator.
-# Usage: tests/unit/top/run.sh [SEED]    (BUILD and THREADS may be set in the environment)
+# Usage: tests/unit/top/run.sh [SEED]    (BUILD, THREADS and UNIT_RTL may be set in the environment)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -13,6 +13,7 @@ cd "$root"
 # Sources: the package, the RTL under test and the behavioural models of the kit's cell and macros
 rtl=(rtl/rfc_pkg.sv rtl/rfc_registers.sv rtl/rfc_settings.sv rtl/rfc_synchronizer.sv rtl/rfc_reset_sync.sv
      rtl/rfc_clock_gate.sv rtl/rfc_sram_256x128.sv rtl/rfc_sram_256x32.sv)
+source "$root/tests/unit/replace_rtl.sh"
 models=($here/ICGx1_ASAP7_75t_L.v $here/fakeram_256x128.v $here/fakeram7_256x32.v)
 
 passed=0

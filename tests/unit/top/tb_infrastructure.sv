@@ -51,6 +51,23 @@ module tb_infrastructure;
       check(high_edges == 2, $sformatf("reset released on the second edge, seen on edge %0d", high_edges));
     end
 
+    // A pulse with no edge inside it still lasts two edges
+    for (int round = 0; round < 20; round++) begin
+      @(posedge clk);
+      #($urandom_range(2, 40) * 0.01);
+      rst_n = 1'b0;
+      #0.01;
+      check(rst === 1'b1, "short pulse: asserted without a clock edge");
+      #($urandom_range(1, 30) * 0.01);
+      rst_n = 1'b1;
+      @(posedge clk);
+      #0.01;
+      check(rst === 1'b1, "short pulse: still asserted after the first edge");
+      @(posedge clk);
+      #0.01;
+      check(rst === 1'b0, "short pulse: released on the second edge");
+    end
+
     // Test mode passes the pin through both ways
     test_mode = 1'b1;
     #0.13;
