@@ -7,7 +7,8 @@ the trimap into a matte with a color-guided filter at half resolution in each
 direction, fills and blurs the background by normalized convolution at that
 resolution, and blends each full-resolution pixel with the blurred background
 through the matte. The block is one flat level, ``rfc``, in ASAP7 at 1.0 GHz,
-with eight single-port SRAM macros and about 52,000 cells.
+with eight single-port SRAM macros, about 65,000 cells after synthesis (see
+Size).
 
 This document is the behaviour that the RTL, the bit-true model and the
 testbench share. Port timing and register behaviour as seen from outside are in
@@ -724,7 +725,7 @@ SS, runs/signoff-trial-1.rst). From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and the testbench's line
 and branch coverage (at least 90% each) runs in CI.
 
-Synthesis of the frozen RTL and the outline that 53% utilization gives
+Synthesis of the frozen RTL, and the 2:1 outline whose core holds it at 53%
 (``build/rfc/reports/floorplan_size.txt`` of ``make floorplan``):
 
 ==================================  ===================
@@ -732,7 +733,43 @@ Synthesized standard-cell area      8,558.4 um2
 Macro area (5 x 1,404.5 + 3 x 351.1
 LEF outlines)                       8,075.8 um2
 Core area at 53%                    31,385.2 um2
-Core, width x height                250.56 x 125.28 um
-Die, width x height                 254.88 x 129.60 um
-Die area                            33,032.4 um2
+Core, width x height (460 rows)     252.72 x 124.20 um
+Die, width x height (2:1)           257.04 x 128.52 um
+Die area                            33,034.8 um2
 ==================================  ===================
+
+Size
+----
+
+The plan estimated about 52,000 cells as placed. Synthesis of the frozen RTL
+at six multipliers gives 64,661 standard cells, and the estimate is corrected
+here unit by unit. The synthesized counts come from ``make unit-cells``, which
+gives each logic cell of the flat netlist to the unit of the nearest register
+or macro input that it feeds (the netlist keeps the register names, not the
+hierarchy). The design is neither padded nor cut to reach a figure.
+
+======================  ========  ===========  ======================================================
+Unit                    Planned   Synthesized  Reason for the difference
+======================  ========  ===========  ======================================================
+Solve engine            22,000    23,830       six multipliers at about 1,600 cells each, as planned,
+                                               with the cofactor adders and the window registers
+Product and box-sum     12,000    19,309       4,844 flops: the 9-deep delay line of 17 terms at the
+                                               growth width and the running sums
+Compositor              4,000     12,826       the 16-entry coefficient set FIFO (1,552 flops) and
+                                               seven small multipliers (three matte products, the
+                                               blend weight and three blends)
+Normalizer              3,000     2,862
+Upsampler               3,000     1,948
+Reducer, stream buffers 2,500     1,945
+Registers, settings,    1,500     1,941
+crossings, top level
+Total synthesized       48,000    64,661
+======================  ========  ===========  ======================================================
+
+The plan's remaining 4,000 cells were for placement buffers, the clock tree
+and 800 hold buffers at the macro inputs. The layout adds about 25,000 cells
+instead, most of them hold buffers on the scan and functional paths at the
+fast corner. The breakdown by class is in the run record of each full pass
+(``scripts/area_breakdown.py``). The size check holds the synthesized count,
+buffers and ties aside, to 78,000 cells (1.5 times the plan's 52,000).
+
