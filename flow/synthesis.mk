@@ -68,7 +68,15 @@ $(SYNTH_OUT)/1_synth.v: $(call stamped,$(SYNTH_FILES) flow/synth.tcl) $(SYNTH_OU
 	cat $(SYNTH_OUT)/synth_cells.txt
 	scripts/check_withdrawn.sh $@
 
-# the withdrawn SRAM in every view built so far
+# the withdrawn SRAM in every view built so far and in the committed views
+# The committed folder is named outright, so a checkout without it fails here. The log is quoted by handoff-reports.
 check-withdrawn: $(PLATFORM_STAMP) $(SYNTH_OUT)/1_synth.v
-	scripts/check_withdrawn.sh $(PLATFORM_DIR) $(SYNTH_OUT)/1_synth.v \
-	  $(wildcard $(SYNTH_OUT)/*.odb $(SYNTH_OUT)/*.def $(SYNTH_OUT)/*.gds $(SYNTH_OUT)/*.list $(SYNTH_OUT)/views/*)
+	mkdir -p $(SYNTH_OUT)/reports
+	set -o pipefail; scripts/check_withdrawn.sh $(PLATFORM_DIR) $(SYNTH_OUT)/1_synth.v \
+	  $(wildcard $(SYNTH_OUT)/*.odb $(SYNTH_OUT)/*.def $(SYNTH_OUT)/*.gds $(SYNTH_OUT)/*.list $(SYNTH_OUT)/views/*) \
+	  views | tee $(SYNTH_OUT)/reports/withdrawn.txt
+
+# cells of each unit: logic goes with the nearest register or macro that it feeds
+.PHONY: unit-cells
+unit-cells: $(SYNTH_OUT)/1_synth.v
+	set -o pipefail; python3 scripts/unit_cells.py $< | tee $(SYNTH_OUT)/unit_cells.txt

@@ -40,9 +40,14 @@ check_file() {
 }
 
 for view in "$@"; do
+  traces_before=$traces
+  files_before=$files
   if [[ -L $view && ! -e $view ]]; then
     report "$view is a dangling link"
   elif [[ -d $view ]]; then
+    if [[ -z $(find "$view" -mindepth 1 -type f -print -quit) ]]; then
+      report "$view holds no files"
+    fi
     while IFS= read -r -d '' path; do
       if [[ -d $path ]]; then
         case $(basename "$path") in *"$withdrawn"*) report "$path is named after $withdrawn" ;; esac
@@ -57,6 +62,7 @@ for view in "$@"; do
   else
     report "$view is missing"
   fi
+  echo "withdrawn: $view: $((files - files_before)) files, $((traces - traces_before)) findings"
 done
 
 if (( traces > 0 )); then

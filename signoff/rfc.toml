@@ -76,6 +76,23 @@ names = ["compose_data[24]", "compose_data[25]", "compose_data[26]", "compose_da
          "compose_data[31]", "guide_data[26]", "guide_data[27]", "guide_data[28]", "guide_data[29]", "guide_data[30]", "htrans[0]", "hprot", "hburst"]
 reason = "the compositor takes only the color of a compose word, since the trimap and the stripe start come from the guide stream; guide_data[30:26] are ignored bits of the pixel format; a transfer is taken on htrans[1] alone, and the slave ignores the protection and burst type as AHB-Lite allows a slave to"
 
+# Committed hand-off views against the ones just built
+[[rebuilt]]
+committed = "views/rfc.lef"
+built = "build/rfc/views/rfc.lef"
+
+[[rebuilt]]
+committed = "views/rfc_SS.lib"
+built = "build/rfc/views/rfc_SS.lib"
+
+[[rebuilt]]
+committed = "views/rfc_TT.lib"
+built = "build/rfc/views/rfc_TT.lib"
+
+[[rebuilt]]
+committed = "views/rfc_FF.lib"
+built = "build/rfc/views/rfc_FF.lib"
+
 [power]
 workload = "test=workload"
 from_ns = "stream_start_ns"
