@@ -51,7 +51,7 @@ ci:
 # The whole sign-off: every stage to GDS and the hand-off views, the project's own checks, then the command.
 # Every check runs even when one before it fails; the target fails if any did. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
-OWN_CHECKS := checks check-withdrawn final-check final-clock-report scan-shift
+OWN_CHECKS := checks check-withdrawn place-check final-check final-clock-report scan-shift unit check-tests
 SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \

@@ -129,21 +129,37 @@ used.
 The SRAM clock is meant to lead the registers. An SRAM read takes 218 ps
 from the clock (240 ps with the 10% derate of its typical view), so the
 registers that take its data need that time back, and the inputs' hold of
-50 ps is met more easily when the SRAM is clocked first. The lead shrinks
-with the tree's delay at the fast corner, to between 0.53 and 0.67 times its
-value at SS on this tree, and it must be at least 60 ps at FF. With a target
-of 130 ps, ``u_pair_mem`` kept 113 ps at SS and only 59.6 ps at FF, so the
-target (``MACRO_CLOCK_LEAD``) is 140 ps ahead of the registers' mean arrival
-at SS. The tap is picked by its arrival, taking about 25 ps
-for the new buffer and half a picosecond for each micron to the SRAM, and a
-second round moves each SRAM by what the first one missed, to within 10 ps.
+50 ps is met more easily when the SRAM is clocked first. The lead must be at
+least 60 ps at FF. The taps are picked in the tree stage on SS arrivals of the
+placement estimate, so the SS target (``MACRO_CLOCK_LEAD``) is derived from
+what the routed tree keeps of it at FF, as measured on the second full pass
+(signoff-3, the tree stage's ``reports/macro_clock.txt`` against the clock
+report of the final database):
+
+=====================================  ==================================
+Step                                   Measured on signoff-3
+=====================================  ==================================
+Tap picked below the target            0 to 15.6 ps (``u_upsample_mem``)
+Lead lost from estimate to routed, SS  11.3 to 22.1 ps
+Routed lead at FF over routed at SS    0.626 to 0.703
+=====================================  ==================================
+
+The lead at FF is therefore at least ``0.626 (T - 15.6 - 22.1)`` for a
+target ``T`` at SS, and 60 ps at FF needs ``T >= 60 / 0.626 + 37.7 = 133.5``
+ps. ``MACRO_CLOCK_LEAD`` is 140 ps, which leaves about 4 ps at FF for a
+worse pick or a larger loss. On signoff-3 the least lead was 68.9 ps at FF
+(``u_upsample_mem``, 124.4 ps in the estimate and 110.0 ps routed at SS).
+The ratio is the tree's own: the SRAM's private ``BUFx4`` and its wire gain
+relatively less from the fast corner than the register path does, so the
+ratio lies above that of the insertion delay (231.2 / 402.9 = 0.574).
+
+The tap is picked by its arrival, taking about 25 ps for the new buffer and
+half a picosecond for each micron to the SRAM, and a second round moves each
+SRAM by what the first one missed, to within 10 ps where a tap allows it.
 ``reports/macro_clock.txt`` lists each SRAM's tap and lead at SS. These
-are placement estimates in a session with all three corners loaded, where
-they read 124 to 160 ps at SS on the first full pass. The clock report, a
-corner to a session, read 112 to 145 ps at SS and 70 to 98 ps at FF on the
-tree database, and 98 to 141 ps at SS and 65 to 93 ps at FF on the final
-database from its extracted wires (runs/runs.csv, clock-report-2), so the
-M5 estimate holds on the routed tree.
+are placement estimates in a session with all three corners loaded. The clock
+report, a corner to a session, times the same tree from its SPEF, and ``make
+final-clock-report`` fails below 60 ps at FF on the final database.
 
 Early branches
 ~~~~~~~~~~~~~~

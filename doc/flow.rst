@@ -25,11 +25,13 @@ off the gate's other arcs. A gate held open by ``scan_en`` would then pass no
 rising edge, and its registers would go unclocked in shift mode. The condition
 is removed, as the sign-off timer does.
 
-``make check-withdrawn`` searches the platform copy, the netlist and every
-database, DEF, GDS and view list in ``build/rfc`` for the name, and fails on a
-trace or on a view that is missing. Synthesis runs it on its own netlist.
+``make check-withdrawn`` searches the platform copy, the netlist, every
+database, DEF, GDS and view list in ``build/rfc``, the built hand-off views and
+the committed views in ``views/`` for the name, and fails on a trace or on a
+view or folder that is missing or empty. Synthesis runs it on its own netlist.
 ``tests/checks/withdrawn_test.sh`` plants the name in a netlist, a compressed
-Liberty file and a file name, and expects the check to fail on each.
+Liberty file, a file name and a committed view, and expects the check to fail
+on each.
 
 OpenROAD set-up
 ---------------

@@ -44,3 +44,8 @@ route-4,2026-12-22,0595b88,detailed route,-21.9,-50,13.8,0,0,,5_route.odb of grt
 eco-5,2026-12-22,0595b88,ECO,9.0,0,13.8,0,,,flow/eco.tcl without clock-network cells on route-4: 54 cells to SLVT in one round; slew round found no net over its limit; chosen
 signoff-2,2026-12-22,57a4e88,sign-off,9.0,0,13.8,0,0,11576,kept build folder (grt-7 to final of 0595b88): first run SIGNOFF FAIL (electrical: the stale pending slew row only); with the row removed SIGNOFF PASS (29 passed; lock and record compared); worst slew 259.6 ps; own checks pass; SRAM lead at FF 68.9 ps
 signoff-3,2026-12-22,57a4e88,sign-off,9.0,0,13.8,0,0,11576,make signoff SIGNOFF_ARGS=--record in a clean clone with an empty build folder (130 min): SIGNOFF PASS (27 passed; lock not applicable outside the project folder; record written); own checks pass; figures equal to signoff-2; runs/full-pass-2.rst
+place-5,2026-12-23,d468de3,placement,-4.3,-6,,,,,2:1 die (257.04 x 128.52 um; core 252.72 x 124.20 um at 53.00 %); -80.4 ps after global placement; 4 endpoints at -4.3 ps after detailed placement
+cts-5,2026-12-23,d468de3,cts,-36.4,-2617,-1.6,,,,tree and functional repair: -128.4 ps after the tree; -39.1 ps after repair; -36.4 ps SS and FF hold -1.6 ps after legalization (placement estimate); SRAM taps 117.9 to 163.2 ps lead at SS in the tree stage's estimate
+shift-5,2026-12-23,d468de3,cts,-36.4,-2617,10.7,,,,shift-mode hold and removal stage: -75.9 ps on core_rst_n before; FF shift hold +10.7 ps after
+clock-report-3,2026-12-23,d468de3,clock report,,,,,,,scripts/clock_report.tcl on cts-5's 4_cts.odb (placement estimate): core_clk 481.9 ps at SS and skew 127.1 ps; SRAM lead 72.7 to 102.1 ps at FF; PASS
+grt-8,2026-12-23,d468de3,global route,-21.1,-479,15.7,0,,,resistance-aware global route of cts-5: -70.4 ps before repair; 62 setup buffers and 1936 resized (1889 threshold swaps); 3284 hold buffers at a 25 ps margin; worst paths slot_start_reg to u_boxsum.u_window (-21.1 ps) and the compositor blend u_compositor.difference_r to result_5 (-19.7 ps)
