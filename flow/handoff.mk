@@ -2,9 +2,9 @@
 
 # flow inputs
 # The views name the last commit that changed these paths, so a later commit that adds only views and documents
-# builds views with the same first line. The hand-off scripts below are left out for the same reason.
+# builds views with the same first line. The hand-off and report scripts are left out for the same reason.
 export VIEW_INPUTS := Makefile design.json rtl constraints flow scripts \
-	:!flow/handoff.mk :!scripts/commit_views.sh :!scripts/handoff_reports.py
+	:!flow/handoff.mk :!scripts/commit_views.sh :!scripts/handoff_reports.py :!scripts/area_breakdown.py
 
 # commit of the flow's inputs, for the views' first line
 # The file is rewritten only when the commit changes, and the views depend on it, so a commit that changes an input
