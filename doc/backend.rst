@@ -132,26 +132,28 @@ registers that take its data need that time back, and the inputs' hold of
 50 ps is met more easily when the SRAM is clocked first. The lead must be at
 least 60 ps at FF. The taps are picked in the tree stage on SS arrivals of the
 placement estimate, so the SS target (``MACRO_CLOCK_LEAD``) is derived from
-what the routed tree keeps of it at FF, as measured on the second full pass
-(signoff-3, the tree stage's ``reports/macro_clock.txt`` against the clock
-report of the final database):
+what the routed tree keeps of it at FF. Each step was measured on the last two
+full passes, the tree stage's ``reports/macro_clock.txt`` against the clock
+report of the final database (signoff-3 and full pass 3):
 
-=====================================  ==================================
-Step                                   Measured on signoff-3
-=====================================  ==================================
-Tap picked below the target            0 to 15.6 ps (``u_upsample_mem``)
-Lead lost from estimate to routed, SS  11.3 to 22.1 ps
-Routed lead at FF over routed at SS    0.626 to 0.703
-=====================================  ==================================
+=====================================  =============  =============
+Step                                   Full pass 2    Full pass 3
+=====================================  =============  =============
+Tap picked below the target            0 to 15.6 ps   0 to 22.1 ps
+Lead lost from estimate to routed, SS  11.3 to 22.1   8.3 to 19.9
+Routed lead at FF over routed at SS    0.626 to 0.703 0.624 to 0.673
+=====================================  =============  =============
 
-The lead at FF is therefore at least ``0.626 (T - 15.6 - 22.1)`` for a
-target ``T`` at SS, and 60 ps at FF needs ``T >= 60 / 0.626 + 37.7 = 133.5``
-ps. ``MACRO_CLOCK_LEAD`` is 140 ps, which leaves about 4 ps at FF for a
-worse pick or a larger loss. On signoff-3 the least lead was 68.9 ps at FF
-(``u_upsample_mem``, 124.4 ps in the estimate and 110.0 ps routed at SS).
-The ratio is the tree's own: the SRAM's private ``BUFx4`` and its wire gain
-relatively less from the fast corner than the register path does, so the
-ratio lies above that of the insertion delay (231.2 / 402.9 = 0.574).
+The lead at FF is therefore at least ``0.624 (T - 22.1 - 22.1)`` for a
+target ``T`` at SS, and 60 ps at FF needs ``T >= 60 / 0.624 + 44.2 = 140.4``
+ps. ``MACRO_CLOCK_LEAD`` is 140 ps, 0.4 ps under that bound. The bound
+takes the worst of every step on one SRAM, which has not happened so far, and
+the clock report on the final database remains the check. The least leads
+were 68.9 ps at FF on full pass 2 (``u_upsample_mem``) and 66.6 ps on full pass 3
+(``u_colsum_hi``, picked 22.1 ps short and 99.1 ps routed at SS). The ratio
+is the tree's own. The SRAM's private ``BUFx4`` and its wire gain relatively
+less from the fast corner than the register path does, so the ratio lies above
+that of the insertion delay (250.9 / 434.2 = 0.578 on full pass 3).
 
 The tap is picked by its arrival, taking about 25 ps for the new buffer and
 half a picosecond for each micron to the SRAM, and a second round moves each

@@ -9,10 +9,10 @@ edge, and a stream needs no crossing wires at the top level. Every other port
 takes the block as an abstract, a timing model for each corner, a netlist with
 its parasitics and a GDS, all built from one flat layout in ASAP7.
 
-Figures named after signoff-3 come from the second full pass (runs/runs.csv,
-runs/full-pass-2.rst), which still had the earlier outline of
-254.88 x 129.60 um. The outline and pin positions below are those of full pass
-3, read from its floorplan database (``build/rfc/2_floorplan.odb``).
+The figures below come from release 1.0 (runs/runs.csv, signoff-5, and
+runs/full-pass-3.rst) unless another run is named. The outline and pin
+positions were read from that layout's floorplan database
+(``build/rfc/2_floorplan.odb``).
 
 Outline
 -------
@@ -66,8 +66,7 @@ The pins are on M5, 0.96 um apart (20 M5 tracks). A pin is 24 nm wide and
 reaches 192 nm into the die from its north edge. The guide stream starts
 10.08 um from the die's west corner, above the reducer and ``u_pair_mem``. The
 compose and result streams end 10.08 um from the east corner, above the
-upsampler and compositor, with a gap of 9.6 um between them. Pin centres in
-full pass 3:
+upsampler and compositor, with a gap of 9.6 um between them. Pin centres:
 
 =======  ===========================  ===============================
 Stream   First pin, x (um)            Last pin, x (um)
@@ -78,7 +77,8 @@ result   ``result_valid`` 215.292     ``result_data[31]`` 246.972
 =======  ===========================  ===============================
 
 Because compose and result are placed from the east corner, the wider die
-moved them 2.16 um east of where signoff-3 had them, and the guide pins stayed
+moved them 2.16 um east of where the earlier 254.88 x 129.60 um outline had
+them (signoff-3), and the guide pins stayed
 where they were. The line buffer's pins should stand at the same x positions,
 which the block's abstract gives exactly.
 
@@ -122,19 +122,19 @@ paths to one ``core_clk`` period and times no hold across them. The interface
 describes the handshake (Feldkirch-RFC interface, Settings updates).
 
 Both clock pins are on the west edge, and each tree's root buffer stands next
-to its pin. The registers' mean clock arrival behind the pins in signoff-3:
+to its pin. The registers' mean clock arrival behind the pins:
 
 ==============  =========  =========  =========
 Clock           SS (ps)    TT (ps)    FF (ps)
 ==============  =========  =========  =========
-``core_clk``    402.9      292.1      231.2
-``fabric_clk``  87.1       62.4       49.1
+``core_clk``    434.2      316.0      250.9
+``fabric_clk``  92.1       65.9       51.9
 ==============  =========  =========  =========
 
-The ``core_clk`` registers spread over 79.4 ps at SS. The SRAM clocks are
-taken off the tree early and lead the registers' mean arrival by 105.6 to
-144.4 ps at SS and by 68.9 to 92.1 ps at FF, where at least 60 ps is needed
-(signoff-3, own clock report). The timing models count from the clock pins, so
+The ``core_clk`` registers spread over 113.4 ps at SS. The SRAM clocks are
+taken off the tree early and lead the registers' mean arrival by 99.1 to
+145.0 ps at SS and by 66.6 to 95.8 ps at FF, where at least 60 ps is needed
+(own clock report). The timing models count from the clock pins, so
 this insertion is inside their arcs.
 
 Resets
@@ -179,8 +179,8 @@ constraints time ``fabric_rst_n`` with the AHB-Lite delay of 1.25 ns and bound
 A budget counts from the clock edge at the block's registers (their mean
 arrival), not at the clock pin. It therefore assumes that the chip's registers
 on the other end of a port are clocked at the same time as the block's, that
-is 402.9 ps after the ``core_clk`` pin at SS in signoff-3. In signoff-3 every
-port met its budget at all three corners. ``make handoff-reports`` lists the
+is 434.2 ps after the ``core_clk`` pin at SS. Every port met its budget at
+all three corners. ``make handoff-reports`` lists the
 worst slack of each budget with the other sign-off figures
 (``runs/handoff-excerpts.txt``).
 
@@ -189,7 +189,7 @@ Supply
 
 ``VDD`` and ``VSS`` are block pins on M9. The M9 straps run north to south,
 1.6 um wide, one ``VDD`` and one ``VSS`` strap in every 10.8 um, and each strap
-is a pin along its whole length, from 2.151 to 126.369 um. Full pass 3 has 23
+is a pin along its whole length, from 2.151 to 126.369 um. There are 23
 ``VDD`` and 24 ``VSS`` straps. The M8 straps below them run east to west at
 the same pitch.
 
@@ -199,9 +199,9 @@ in the same way, because its configuration (``[power]`` in
 ``signoff/rfc.toml``) gives no sources of its own. The drop inside the block
 must then stay within the specification's 3% of the supply on each rail, with
 each ``fakeram_256x128`` drawing 4 mW and each ``fakeram7_256x32`` 1.5 mW on
-top of what their Liberty states. In signoff-3, at 69.2 mW on the workload at
-TT, the static drop was 6.04 mV (0.86%) on ``VDD`` and 5.75 mV (0.82%) on
-``VSS``, fed at the 23 M9 pins of each rail.
+top of what their Liberty states. At 69.3 mW on the workload at TT, the
+static drop was 3.83 mV (0.55%) on ``VDD`` and 3.70 mV (0.53%) on ``VSS``,
+fed at the 23 and 24 M9 pins of the two rails.
 
 A chip that feeds the block from bumps instead must give sign-off the bump
 positions as sources (``[power]`` sources, a layer and an x and y on the rail's
@@ -241,8 +241,8 @@ copy, since the block was timed with the mended clock gate arcs.
 ``make check-withdrawn`` searches the platform copy, the netlist, every
 database, DEF, GDS and view list of the build, the built views and the
 committed views in ``views/`` for the withdrawn macro. It fails on any trace,
-and on a view or folder that is missing or empty. Run on the signoff-3 build
-folder it found no trace in 232 files.
+and on a view or folder that is missing or empty. On the release build it
+found no trace in 233 files.
 
 Views
 -----
@@ -280,18 +280,17 @@ since the kit has no layout for them.
 What was not checked
 --------------------
 
-Sign-off left these unchecked or only estimated in signoff-3:
+Sign-off left these unchecked or only estimated:
 
 * DRC ran on 68 of the die's 338 windows, as the sign-off draws them. The
   other windows were not checked. Rules that stock blocks break too gave
-  55,435 markers, which were not judged.
+  57,612 markers, which were not judged.
 * LVS traced the GDS's metal and vias to the cells' pins and found no open or
   short, but extracted no device, because the kit has no LVS deck. The SRAMs
   were taken as their LEF pins in both decks.
 * The SRAMs have a typical Liberty view only, which served every corner with a
   10% derate each way. Every figure that rests on it is an estimate: the
-  timing of paths to and from the SRAMs (the worst SS hold path of signoff-3
-  starts at ``u_coef_mem``), the SRAM clock lead, the arcs of the hand-off
+  timing of paths to and from the SRAMs, the SRAM clock lead, the arcs of the hand-off
   models that pass through an SRAM, the SRAMs' 47.2 mW of the power figure
   and so the static drop.
 * The kit states no antenna rules, so no antenna check was made.

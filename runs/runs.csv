@@ -49,3 +49,7 @@ cts-5,2026-12-23,d468de3,cts,-36.4,-2617,-1.6,,,,tree and functional repair: -12
 shift-5,2026-12-23,d468de3,cts,-36.4,-2617,10.7,,,,shift-mode hold and removal stage: -75.9 ps on core_rst_n before; FF shift hold +10.7 ps after
 clock-report-3,2026-12-23,d468de3,clock report,,,,,,,scripts/clock_report.tcl on cts-5's 4_cts.odb (placement estimate): core_clk 481.9 ps at SS and skew 127.1 ps; SRAM lead 72.7 to 102.1 ps at FF; PASS
 grt-8,2026-12-23,d468de3,global route,-21.1,-479,15.7,0,,,resistance-aware global route of cts-5: -70.4 ps before repair; 62 setup buffers and 1936 resized (1889 threshold swaps); 3284 hold buffers at a 25 ps margin; worst paths slot_start_reg to u_boxsum.u_window (-21.1 ps) and the compositor blend u_compositor.difference_r to result_5 (-19.7 ps)
+route-5,2026-12-23,d468de3,detailed route,0.7,0,7.6,0,0,,5_route.odb of grt-8: 0 violations and 0 antenna nets after 4 iterations; about 40 min on 8 threads; 29.5 GB peak; figures from the ECO stage's extraction (the compositor blend at +18.1 ps)
+eco-6,2026-12-23,d468de3,ECO,5.4,0,7.6,0,,,flow/eco.tcl on route-5: 37 cells to SLVT in one round (none on the blend path); slew round found no net over its limit
+final-3,2026-12-23,6329f0f,final,5.4,0,7.6,0,,11692,6_final.odb and GDS of eco-6; views written again with their header from the flow of 6329f0f; area breakdown: 64661 synthesized + 26320 cells (20484 hold buffers) = 90981
+signoff-4,2026-12-23,d03f24d,sign-off,5.4,0,7.6,0,0,11692,make signoff in the kept build folder (place-5 to final-3): every own check passes (SRAM lead at FF 66.6 ps); SIGNOFF FAIL on record only (figures moved from runs/signoff.csv; die_aspect not in it); 29 passed incl. lock, rebuilt (4 views) and goals (die 33034.8 um2, aspect 2.000); power 69.3 mW; IR 0.55 %
