@@ -49,6 +49,16 @@ there at -19.7 ps. Detailed routing and extraction left the whole layout at
 +0.7 ps, so the ECO found paths within its 5 ps margin only and swapped 37
 cells in one round.
 
+The compositor's blend, which full pass 2 had closed at +9.0 ps only after
+the ECO turned 54 cells to SLVT, is met here by the flow alone. On the routed
+and extracted database before the ECO, ``report_checks -to
+u_compositor.result_5[20]_reg/D`` at SS gave +18.12 ps, and the sign-off
+gives the same +18.1 ps after it, since none of the 37 swaps lies on it. The
+spare register stage that the latency bound would allow (7 to 8 cycles
+measured against 12) was therefore not added, and the RTL stays frozen. The
+worst path of the layout is now ``slot_start_reg`` into the box-sum window
+(+5.4 ps), launched from a late leaf of the tree.
+
 Growth by class
 ---------------
 
