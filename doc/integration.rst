@@ -266,8 +266,12 @@ File                     Contents                                         Corner
 =======================  ===============================================  =====================
 
 The first line of each committed view names its generator and the last
-commit that changed the flow's inputs. A later commit that adds only views or
-documents rebuilds the same views, first line included. The second line of
+commit that changed the flow's inputs, so a later commit that adds only views
+or documents writes the same first line. The content is that of one build:
+two builds of the same commit have given layouts that differ slightly (the
+mirroring of cells after the tree is not repeatable), and their models then
+differ by up to 10 ps in a port constraint. The committed models come from
+the release build, which the sign-off compared them with. The second line of
 each model notes that the SRAMs have a typical view only.
 
 The netlist (``6_final.v``), the extracted parasitics (``6_final.spef``, one

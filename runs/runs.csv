@@ -53,3 +53,6 @@ route-5,2026-12-23,d468de3,detailed route,0.7,0,7.6,0,0,,5_route.odb of grt-8: 0
 eco-6,2026-12-23,d468de3,ECO,5.4,0,7.6,0,,,flow/eco.tcl on route-5: 37 cells to SLVT in one round (none on the blend path); slew round found no net over its limit
 final-3,2026-12-23,6329f0f,final,5.4,0,7.6,0,,11692,6_final.odb and GDS of eco-6; views written again with their header from the flow of 6329f0f; area breakdown: 64661 synthesized + 26320 cells (20484 hold buffers) = 90981
 signoff-4,2026-12-23,d03f24d,sign-off,5.4,0,7.6,0,0,11692,make signoff in the kept build folder (place-5 to final-3): every own check passes (SRAM lead at FF 66.6 ps); SIGNOFF FAIL on record only (figures moved from runs/signoff.csv; die_aspect not in it); 29 passed incl. lock, rebuilt (4 views) and goals (die 33034.8 um2, aspect 2.000); power 69.3 mW; IR 0.55 %
+release-1a,2026-12-23,d03f24d,sign-off,8.2,0,8.0,0,0,11692,make signoff SIGNOFF_ARGS="--record --release" in a clean clone with an empty build folder: every stage rebuilt; detailed placement after the tree mirrored 27431 cells (27428 in the kept build) so the layout differs slightly (SS -3.2 ps before the ECO and +8.2 ps after 55 swaps); its Liberty views differ from the committed ones by up to 9.9 ps in port constraints (LEF equal); stopped during the own checks (all passing so far) and the views committed from it (4bb67ec)
+release-1b,2026-12-23,4bb67ec,sign-off,,,,,,,the same clone brought to 4bb67ec: make signoff SIGNOFF_ARGS="--record --release" found every stage up to date and passed every own check (SRAM lead at FF 66.7 ps); signoff refused the combination (SIGNOFF ERROR: releases compare figures with the record)
+record-5,2026-12-23,4bb67ec,sign-off,8.2,0,8.0,0,0,11692,signoff run signoff/rfc.toml --record in the same build: SIGNOFF PASS (29 passed; record written, rebuilt 4 of 4 views)
