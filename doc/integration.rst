@@ -9,8 +9,8 @@ edge, and a stream needs no crossing wires at the top level. Every other port
 takes the block as an abstract, a timing model for each corner, a netlist with
 its parasitics and a GDS, all built from one flat layout in ASAP7.
 
-The figures below come from release 1.0 (runs/runs.csv, signoff-5, and
-runs/full-pass-3.rst) unless another run is named. The outline and pin
+The figures below come from release 1.0 (runs/runs.csv, release-1, and
+runs/release-1.0.rst) unless another run is named. The outline and pin
 positions were read from that layout's floorplan database
 (``build/rfc/2_floorplan.odb``).
 
@@ -127,13 +127,13 @@ to its pin. The registers' mean clock arrival behind the pins:
 ==============  =========  =========  =========
 Clock           SS (ps)    TT (ps)    FF (ps)
 ==============  =========  =========  =========
-``core_clk``    434.2      316.0      250.9
-``fabric_clk``  92.1       65.9       51.9
+``core_clk``    435.1      316.8      251.6
+``fabric_clk``  91.3       65.3       51.2
 ==============  =========  =========  =========
 
-The ``core_clk`` registers spread over 113.4 ps at SS. The SRAM clocks are
+The ``core_clk`` registers spread over 111.5 ps at SS. The SRAM clocks are
 taken off the tree early and lead the registers' mean arrival by 99.1 to
-145.0 ps at SS and by 66.6 to 95.8 ps at FF, where at least 60 ps is needed
+145.5 ps at SS and by 66.7 to 96.3 ps at FF, where at least 60 ps is needed
 (own clock report). The timing models count from the clock pins, so
 this insertion is inside their arcs.
 
@@ -179,7 +179,7 @@ constraints time ``fabric_rst_n`` with the AHB-Lite delay of 1.25 ns and bound
 A budget counts from the clock edge at the block's registers (their mean
 arrival), not at the clock pin. It therefore assumes that the chip's registers
 on the other end of a port are clocked at the same time as the block's, that
-is 434.2 ps after the ``core_clk`` pin at SS. Every port met its budget at
+is 435.1 ps after the ``core_clk`` pin at SS. Every port met its budget at
 all three corners. ``make handoff-reports`` lists the
 worst slack of each budget with the other sign-off figures
 (``runs/handoff-excerpts.txt``).
@@ -288,7 +288,7 @@ Sign-off left these unchecked or only estimated:
 
 * DRC ran on 68 of the die's 338 windows, as the sign-off draws them. The
   other windows were not checked. Rules that stock blocks break too gave
-  57,612 markers, which were not judged.
+  57,416 markers, which were not judged.
 * LVS traced the GDS's metal and vias to the cells' pins and found no open or
   short, but extracted no device, because the kit has no LVS deck. The SRAMs
   were taken as their LEF pins in both decks.

@@ -56,3 +56,4 @@ signoff-4,2026-12-23,d03f24d,sign-off,5.4,0,7.6,0,0,11692,make signoff in the ke
 release-1a,2026-12-23,d03f24d,sign-off,8.2,0,8.0,0,0,11692,make signoff SIGNOFF_ARGS="--record --release" in a clean clone with an empty build folder: every stage rebuilt; detailed placement after the tree mirrored 27431 cells (27428 in the kept build) so the layout differs slightly (SS -3.2 ps before the ECO and +8.2 ps after 55 swaps); its Liberty views differ from the committed ones by up to 9.9 ps in port constraints (LEF equal); stopped during the own checks (all passing so far) and the views committed from it (4bb67ec)
 release-1b,2026-12-23,4bb67ec,sign-off,,,,,,,the same clone brought to 4bb67ec: make signoff SIGNOFF_ARGS="--record --release" found every stage up to date and passed every own check (SRAM lead at FF 66.7 ps); signoff refused the combination (SIGNOFF ERROR: releases compare figures with the record)
 record-5,2026-12-23,4bb67ec,sign-off,8.2,0,8.0,0,0,11692,signoff run signoff/rfc.toml --record in the same build: SIGNOFF PASS (29 passed; record written, rebuilt 4 of 4 views)
+release-1,2026-12-23,7a601c0,sign-off,8.2,0,8.0,0,0,11692,make signoff SIGNOFF_ARGS=--release in the release build (every stage up to date): every own check passes; SIGNOFF PASS with the release bars (30 passed; lock, rebuilt 4 of 4, goals 5 of 5, record 24 of 24); runs/handoff-excerpts.txt from it

@@ -9,82 +9,103 @@ withdraws the 256x256 macro.
 
 ![Routed layout](runs/rfc_route_small.png)
 
-The design is **signed off**: `make signoff SIGNOFF_ARGS=--record`, run
-from a clean clone of commit 57a4e88 with an empty build folder, built every
-stage from RTL to a routed, filled GDS and the hand-off views, passed the
-project's own checks and ended **SIGNOFF PASS** (27 passed; lock, frozen,
-antenna, rebuilt, levels, faults and record had nothing to judge there, the
-lock because the clone lay outside the project folder). The same flow in the
-project's checkout passed with lock and record compared (29 passed). The
-figures below come from the clean run (runs/full-pass-2.rst, runs/runs.csv rows
-grt-7 to signoff-3, runs/signoff.csv), with the flow of commits 0595b88 and
-57a4e88.
+## Release 1.0
+
+Release 1.0 is commit 7a601c0. Its build began in a clean clone of
+d03f24d with an empty build folder: `make signoff` built every stage from RTL
+to a routed, filled GDS and the hand-off views on the 2:1 outline. The
+Liberty views that this build wrote differed from the ones committed from an
+earlier build of the same flow (see Closed and open), so they were committed
+in their place (4bb67ec, which changes `views/` alone), and the clone was
+brought to that commit, where make found every stage up to date. There the
+own checks passed and `signoff run --record` wrote runs/signoff.csv
+(7a601c0), since a release compares with the record and does not write it.
+At 7a601c0, `make signoff SIGNOFF_ARGS=--release` passed every own check again and ended
+**SIGNOFF PASS** with the release bars (run release-1 in runs/runs.csv;
+runs/release-1.0.rst). The figures below come from that run.
+
+The hand-off is the committed views in `views/` (abstract LEF, Liberty at SS,
+TT and FF), the report excerpts in runs/handoff-excerpts.txt and the
+integration notes (`doc/integration.rst`); `doc/release.rst` is the release
+note. No target of the specification is missed, and `signoff/pending` is
+empty. What remains open is listed under Closed and open below.
 
 ## Targets and measured results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup at SS with 5% OCV and 30 ps uncertainty, 1.0 GHz | +9.0 ps (func; shift +860.3 ps), TT +220.3 ps, FF +314.1 ps | `signoff run`, signoff-3 |
-| Hold at SS, TT and FF, 8 ps uncertainty | FF +13.8 ps, SS +19.6 ps, TT +25.3 ps, the same in shift | `signoff run`, signoff-3 |
-| Clock tree from the west edge | core_clk latency 403 ps at SS, skew 79 ps, port skew 26.8 ps, clock slew 33.0 ps | `signoff run` (clocks), signoff-3 |
-| SRAM clock lead at least 60 ps at FF | 68.9 to 92.1 ps at FF (105.6 to 144.4 ps at SS) on the extracted tree | `make final-clock-report`, signoff-3, runs/full-pass-2.rst |
-| Sustained throughput, one pixel per two cycles | 32,768 cycles for 16,384 pixels: 2.0 | bench `+test=workload` |
-| Composition latency at most 12 cycles | 7 to 8 cycles | bench, all runs |
-| Power on the workload | 69.2 mW at TT (SRAMs 47.2 mW from their Liberty, clock 4.2 mW, leakage 1.2 mW) | `signoff run` (power), signoff-3 |
-| Static IR drop at most 3% per rail | 0.86% (6.0 mV) on VDD, 0.82% on VSS, fed at the M9 pins | `signoff run` (ir), signoff-3 |
-| Slew at most 320 ps at SS | worst 259.6 ps; capacitance worst 12.5 fF of 23.0 | `signoff run` (electrical), signoff-3 |
-| DRC, LVS, routing | 0 router violations; DRC 0 on the windows run; LVS metal traced to the cells' pins (the kit has no device deck) | `signoff run`, signoff-3 |
-| SLVT at most 35% of cells | 16.9% after synthesis, 14.8% in the final netlist (13,200 of 89,479) | `scripts/slvt_share.py` (`make checks`, `make final-check`), signoff-3 |
-| No trace of the withdrawn 256x256 macro in any view | none in the platform view, netlist, databases, GDS and hand-off views | `make check-withdrawn`, signoff-3 |
-| About 52,000 cells, eight macros | 64,661 cells after synthesis; 62,096 counted by the size check (buffers and ties aside); 8 macros | `signoff run` (size), signoff-3 |
-| Outline 2:1 from 53% utilization | die 254.88 x 129.60 um (33,032.4 um2), core 250.56 x 125.28 um; cells and macros 62.6% of the core when routed | `make place-check`, `signoff run` |
-| Full scan in 16 chains | 15 chains of 688 or 689 core_clk flops, one of 126 fabric_clk flops | `make final-check`, `make scan-shift`, signoff-3 |
-| Testbench coverage and mutants | lines 99.6%, branches 98.2%; mutants 27 of 30 and 18 of 20 caught | `signoff run` (coverage, mutants), signoff-3 |
+| Setup at SS with 5% OCV and 30 ps uncertainty, 1.0 GHz | +8.2 ps (func; shift +862.2 ps), TT +210.0 ps, FF +300.1 ps | `signoff run`, release-1 |
+| Hold at SS, TT and FF, 8 ps uncertainty | FF +8.0 ps, TT +20.6 ps, SS +25.7 ps, the same in shift | `signoff run`, release-1 |
+| Clock tree from the west edge | core_clk latency 435 ps at SS, skew 112 ps, port skew 34.3 ps, clock slew 31.5 ps | `signoff run` (clocks), release-1 |
+| SRAM clock lead at least 60 ps at FF | 66.7 to 96.3 ps at FF (99.1 to 145.5 ps at SS) on the extracted tree; the SRAMs' typical-only view makes SRAM path timing an estimate | `make final-clock-report`, release-1 |
+| Sustained throughput, one pixel per two cycles | 32,768 cycles for 16,384 pixels at the widest stripe (three 512 x 32 stripes): 2.0 | bench `+test=workload`, release-1 |
+| Composition latency at most 12 cycles | 7 to 8 cycles | bench, all runs, release-1 |
+| Power on the workload | 69.3 mW at TT (SRAMs 47.2 mW from their Liberty, an estimate; clock 4.2 mW; leakage 1.2 mW) | `signoff run` (power), release-1 |
+| Static IR drop at most 3% per rail | 0.55% (3.8 mV) on VDD, 0.53% on VSS, fed at the M9 pins (an estimate, since it rests on the SRAMs' power) | `signoff run` (ir), release-1 |
+| Slew at most 320 ps | worst 288.9 ps; capacitance worst 15.3 fF of 23.0 | `signoff run` (electrical), release-1 |
+| DRC, LVS, routing | 0 router violations; DRC 0 on the windows run; LVS metal traced to the cells' pins (the kit has no device deck) | `signoff run`, release-1 |
+| SLVT at most 35% of cells | 16.9% after synthesis, 15.2% in the final netlist (13,794 of 90,981) | `scripts/slvt_share.py` (`make checks`, `make final-check`), release-1 |
+| No trace of the withdrawn 256x256 macro in any view | none in the platform view, netlist, databases, GDS, built views and committed views (233 files) | `make check-withdrawn`, release-1 |
+| Cells and macros | 64,661 cells after synthesis (the specification's size table, corrected unit by unit); 62,096 counted by the size check (buffers and ties aside, at most 78,000 by the project's check); 8 macros | `signoff run` (size), `make checks`, release-1 |
+| Outline 2:1 from 53% utilization, die at most 33,100 um2 | die 257.04 x 128.52 um (33,034.8 um2, aspect 2.000), core 252.72 x 124.20 um; cells and macros 63.4% of the core when routed | `make place-check`, `signoff run` (goals), release-1 |
+| Full scan in 16 chains | 15 chains of 688 or 689 core_clk flops, one of 126 fabric_clk flops | `make final-check`, `make scan-shift`, release-1 |
+| Testbench coverage and mutants | lines 99.6%, branches 98.2%; mutants 27 of 30 and 18 of 20 caught; the three survivors that a unit can show are caught by `make unit` | `signoff run` (coverage, mutants), `make unit`, release-1 |
 
 The block is one flat level, so its flat timing is the sign-off's timing.
+The same flow in the project's own build folder (signoff-4) gave a slightly
+different layout, with setup at SS +5.4 ps and hold at FF +7.6 ps.
 
 ## RTL freeze
 
-The RTL is frozen from the commit that adds this section, with
-`SOLVE_MULTIPLIERS` = 6. Synthesized standard-cell area 8,558.4 um2, macro
-area 8,075.8 um2; at 53% utilization the core is 250.56 x 125.28 um and the
-die 254.88 x 129.60 um, 33,032.4 um2 (`doc/specification.rst`, RTL freeze).
-From here on an RTL change needs a reason from a report, a review or a
-failing test, and CI runs the testbench's coverage.
+The RTL is frozen with `SOLVE_MULTIPLIERS` = 6. Synthesized standard-cell
+area 8,558.4 um2, macro area 8,075.8 um2; the 2:1 die of 257.04 x 128.52 um
+(33,034.8 um2) holds a core of 252.72 x 124.20 um, in which they fill 53%
+(`doc/specification.rst`, RTL freeze). An RTL change needs a reason from a
+report, a review or a failing test, and CI runs the testbench's coverage.
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, review table (R1 to R10 and S1 to S4) and the
-  bit-true model with its accuracy study (REG_MIN = 64).
-- The whole RTL at full size with its unit tests and the self-checking
-  testbench; RTL freeze.
-- The flow from synthesis to GDS: floorplan, power grid, placement with port
-  buffers and tie cells, 16 scan chains, the clock tree with SRAM taps,
-  functional and shift-mode repair, global and detailed route, the
-  threshold-swap ECO, fill, GDS and the hand-off views (`make views`:
-  Liberty for SS, TT and FF each from a session of its own, abstract LEF,
-  netlist, SPEF, SDCs, GDS).
-- `make signoff` from a clean checkout: every stage, the own checks and a
-  full `signoff run` in both modes at SS, TT and FF (SIGNOFF PASS), with its
-  figures in runs/signoff.csv.
-- CI: bench, coverage and mutants, the flow through placement, early
-  sign-off, and the project's own checks with their fault tests.
+- Specification with the size table corrected unit by unit, interface,
+  review table (R1 to R10 and S1 to S4, each naming a run that exists) and
+  the bit-true model with its accuracy study (REG_MIN = 64).
+- The whole RTL at full size with its unit benches (`make unit`, in CI) and
+  the self-checking testbench, whose sustained run uses the widest stripe.
+- The flow from synthesis to GDS on the 2:1 outline: floorplan, power grid,
+  placement with port buffers and tie cells, 16 scan chains, the clock tree
+  with SRAM taps (target derived in `doc/backend.rst` from the routed tree's
+  FF/SS ratio), functional and shift-mode repair, global and detailed route,
+  the threshold-swap ECO (55 cells), fill, GDS and the hand-off views.
+- Release 1.0: `make signoff SIGNOFF_ARGS=--release` on a build that began
+  empty in a clean checkout, every own check (`checks`, `check-withdrawn`, `place-check`,
+  `final-check`, `final-clock-report`, `scan-shift`, `unit`, `check-tests`)
+  and SIGNOFF PASS; committed views held to the rebuilt ones by the
+  sign-off; hand-off report excerpts and integration notes.
+- CI: bench, coverage and mutants, unit benches, the flow through placement,
+  early sign-off, and the project's own checks with their fault tests.
 
-Open (`signoff/pending` lists each with its figure):
+Open (nothing is on `signoff/pending`):
 
-- `locked_planned_size`: the locked limits give 104,000 planned cells, twice
-  the specification's "about 52,000"; the project holds itself to 78,000
-  (1.5 x 52,000) instead.
-- Survivors of the mutation check (five: three in all logic, two in control
-  logic) are argued in `doc/verification.rst`; no tool has proved them
-  equivalent.
-- The SRAM clock taps are chosen on SS arrivals in the tree stage, with a
-  target (140 ps) sized for the 60 ps needed at FF; the lead is checked at FF
-  by the clock report, not set there.
+- Two mutation survivors in the box-sum (`tail_closes`,
+  `front_work_next`) are argued equivalent in `doc/verification.rst`; no
+  tool has proved them, and no unit test can see them. The other three
+  survive the top-level bench, which the sign-off's mutation check runs, and
+  are caught by unit tests.
 - The DRC deck ran on 68 of the die's 338 windows, as the sign-off draws
   them; the other windows were not checked.
+- Figures that rest on the SRAMs' typical-only view (their timing, the SRAM
+  clock lead, 47.2 mW of the power and so the drop) are estimates.
+- The SRAM clock target (140 ps at SS) is 0.4 ps under the bound that the
+  worst measured step of each kind gives together (`doc/backend.rst`); the
+  clock report on the final database checks the lead at FF.
+- The flow is not repeatable bit for bit. Two builds of the same inputs
+  mirrored 27,431 and 27,428 cells in the detailed placement after the tree
+  (`optimize_mirroring`), and from there the layouts differ slightly: setup
+  at SS after the ECO was +5.4 ps in one and +8.2 ps in the other, and the
+  Liberty models' port constraints moved by up to 9.9 ps. The committed views
+  therefore match the release build alone, and a rebuild may need its own
+  views committed before its sign-off's rebuilt check can pass.
 
 ## Using it
 
@@ -95,9 +116,12 @@ and Python 3 with NumPy, all on PATH, and the ASAP7 platform at
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the flow through placement, early sign-off, the withdrawn-macro and floorplan checks, and the checks' own fault tests |
+| `make ci` | the test command: bench, coverage and mutants, the unit benches, the flow through placement, early sign-off, the withdrawn-macro and floorplan checks, and the checks' own fault tests |
 | `make synth`, `make place` | synthesis and the physical flow to a placed database in `build/rfc/` |
-| `make signoff` | every stage to GDS and the hand-off views, the project's own checks (`checks`, `check-withdrawn`, `final-check`, `final-clock-report`, `scan-shift`), then the whole sign-off; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | every stage to GDS and the hand-off views, the project's own checks (`checks`, `check-withdrawn`, `place-check`, `final-check`, `final-clock-report`, `scan-shift`, `unit`, `check-tests`), then the whole sign-off; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make unit` | the unit benches (settings, infrastructure, box-sum, solve, normalizer, upsampler, compositor) |
+| `make commit-views`, `make handoff-reports` | copy the built LEF and Liberty into `views/`; quote a sign-off run's reports into runs/handoff-excerpts.txt |
+| `make unit-cells` | the synthesized cells of each unit |
 | `make eco`, `make final`, `make gds`, `make views` | the back-end stages one at a time (`doc/backend.rst`) |
 | `make cases` | regenerates the bench's inputs from the bit-true model |
 | `make model` | the model's self-checks and the accuracy study |
@@ -112,5 +136,8 @@ withdrawn macro is built into `build/platform/asap7` by
 - `doc/interface.rst`: ports, stream rules, register map and what happens where requests meet
 - `doc/design_review.rst`: the review cases and the run that covers each
 - `doc/verification.rst`: the testbench and its runs
-- `doc/flow.rst`, `doc/floorplan.rst`, `doc/integration.rst`: flow, floorplan, pin order and supply assumptions
+- `doc/flow.rst`, `doc/floorplan.rst`, `doc/backend.rst`: flow, floorplan and back-end stages
+- `doc/integration.rst`: outline, pins, clocks, resets, port budgets, supply, views and what was not checked
+- `doc/release.rst`: release 1.0, its hand-off items and figures
+- `views/`: the committed abstract and timing models
 - `runs/`: the table of runs and a record of each run that decided something
