@@ -96,9 +96,11 @@ names the testbench run (``+test=NAME``), unit bench or flow run that covers it.
      - A macro clock lead set at SS shrinks at FF with the buffer delays, and
        hold slack at the 816 macro inputs came out near 10 ps before skew.
      - medium
-     - The lead is set and checked at FF (at least 60 ps there), and hold
+     - The taps are picked at SS for a target derived from the routed tree's
+       measured FF/SS ratio, so that at least 60 ps remain at FF, and hold
        buffers at the macro inputs are budgeted.
-     - Sign-off hold at FF; the clock report of the lead at each corner
+     - Sign-off hold at FF; ``make final-clock-report``, which fails under
+       60 ps at FF (66.7 ps in release 1.0)
    * - S1
      - The last rows of a stripe had no way out when no next stripe follows,
        and a new stripe starting part-way through the padding passes broke the
