@@ -58,14 +58,14 @@ $(PHYSICAL_DIR)/5_1_grt.odb $(PHYSICAL_DIR)/5_route.odb $(PHYSICAL_DIR)/5_3_eco.
 $(PHYSICAL_DIR)/3_4_scan.odb: $(PHYSICAL_DIR)/3_place.odb $(call stamped,flow/scan_stitch.tcl flow/flow_checks.tcl flow/timing.tcl)
 	$(call OPENROAD,flow/scan_stitch.tcl,3_4_scan)
 
-$(PHYSICAL_DIR)/4_1_tree.odb: $(PHYSICAL_DIR)/3_4_scan.odb $(call stamped,flow/cts.tcl flow/timing.tcl)
+$(PHYSICAL_DIR)/4_1_tree.odb: $(PHYSICAL_DIR)/3_4_scan.odb $(call stamped,flow/cts.tcl flow/mirror.tcl flow/timing.tcl)
 	export CTS_STEP=tree; $(call OPENROAD,flow/cts.tcl,4_1_tree)
 
-$(PHYSICAL_DIR)/4_2_func.odb: $(PHYSICAL_DIR)/4_1_tree.odb $(call stamped,flow/cts.tcl flow/timing.tcl)
+$(PHYSICAL_DIR)/4_2_func.odb: $(PHYSICAL_DIR)/4_1_tree.odb $(call stamped,flow/cts.tcl flow/mirror.tcl flow/timing.tcl)
 	export CTS_STEP=repair; $(call OPENROAD,flow/cts.tcl,4_2_cts)
 
 # hold and removal of the shift mode's reset paths
-$(PHYSICAL_DIR)/4_cts.odb: $(PHYSICAL_DIR)/4_2_func.odb $(call stamped,flow/shift_hold.tcl constraints/rfc_shift.sdc)
+$(PHYSICAL_DIR)/4_cts.odb: $(PHYSICAL_DIR)/4_2_func.odb $(call stamped,flow/shift_hold.tcl flow/mirror.tcl constraints/rfc_shift.sdc)
 	$(call OPENROAD,flow/shift_hold.tcl,4_3_shift)
 
 $(PHYSICAL_DIR)/5_1_grt.odb: $(PHYSICAL_DIR)/4_cts.odb $(call stamped,flow/route.tcl)

@@ -1,5 +1,6 @@
 # Clock tree, macro clocks and timing repair of rfc; CTS_STEP picks the step
 source $::env(FLOW_DIR)/flow_checks.tcl
+source $::env(FLOW_DIR)/mirror.tcl
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(SETUP_TCL)
 
@@ -127,7 +128,13 @@ if {$step eq "tree"} {
         lappend leaves [[$iterm getNet] getFirstOutput]
       }
     }
-    set leaves [lsort -unique $leaves]
+    # Duplicates go in the order first met: sorting the objects themselves would order them by address, which
+    # differs between sessions and would break ties in distance differently.
+    set unique [dict create]
+    foreach leaf $leaves {
+      dict set unique $leaf 1
+    }
+    set leaves [dict keys $unique]
     foreach register $registers {
       lassign $register iterm depth
       if {$depth >= $leaf_depth} {
@@ -289,7 +296,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 report_stage_timing $reports/cts_timing.txt "after repair"
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing $reports/cts_timing.txt "after detailed placement"

@@ -57,7 +57,7 @@ $(PHYSICAL_DIR)/2_1_floorplan.odb: $(NETLIST_FILE) $(call stamped,$(SDC) $(SETUP
 $(PHYSICAL_DIR)/2_floorplan.odb: $(PHYSICAL_DIR)/2_1_floorplan.odb $(call stamped,flow/pdn.tcl flow/flow_checks.tcl)
 	$(call OPENROAD,flow/pdn.tcl,2_2_pdn)
 
-$(PHYSICAL_DIR)/3_place.odb: $(PHYSICAL_DIR)/2_floorplan.odb $(call stamped,flow/place.tcl flow/scan_swap.tcl flow/flow_checks.tcl)
+$(PHYSICAL_DIR)/3_place.odb: $(PHYSICAL_DIR)/2_floorplan.odb $(call stamped,flow/place.tcl flow/scan_swap.tcl flow/mirror.tcl flow/flow_checks.tcl)
 	$(call OPENROAD,flow/place.tcl,3_place)
 
 # floorplan and scan targets on the floorplan and placed databases

@@ -1,5 +1,6 @@
 # Placement of rfc
 source $::env(FLOW_DIR)/flow_checks.tcl
+source $::env(FLOW_DIR)/mirror.tcl
 source $::env(FLOW_DIR)/scan_swap.tcl
 source $::env(SETUP_TCL)
 
@@ -143,7 +144,7 @@ report_clocks "after repair_timing"
 
 # detailed placement
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 report_clocks "after detailed placement"

@@ -6,6 +6,7 @@
 # stage reads the shift SDC alone and repairs hold at every corner; the functional SDC bounds the same paths only
 # by a 1000 ps maximum delay, which the added buffers leave far from binding.
 source $::env(FLOW_DIR)/flow_checks.tcl
+source $::env(FLOW_DIR)/mirror.tcl
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(SETUP_TCL)
 
@@ -26,7 +27,7 @@ repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 report_stage_timing $reports/shift_timing.txt "shift mode, after repair"
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing $reports/shift_timing.txt "shift mode, after detailed placement"
