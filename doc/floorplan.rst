@@ -195,8 +195,8 @@ own beside it: in the sign-off trial one tie cell drove 13 loads and gave
 517 ps of slew (runs/signoff-trial-1.rst). The stage then repairs slew,
 capacitance and fanout
 (``repair_design``) and setup (``repair_timing``), with parasitics estimated
-from the placement, and legalizes (``detailed_placement``,
-``optimize_mirroring``, ``check_placement``). Timing is that of the functional
+from the placement, and legalizes (``detailed_placement``, then
+``mirror_cells`` of ``flow/mirror.tcl`` and ``check_placement``). Timing is that of the functional
 SDC, so the repairs see the 5% derates and the setup uncertainty of 30 ps on
 ``core_clk``. With three corners loaded, setup is repaired at the slowest, SS.
 Hold waits for the clock tree.

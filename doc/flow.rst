@@ -51,6 +51,28 @@ parasitic estimates:
 
 The thread count comes from ``THREADS``, which make pins.
 
+Repeatability
+-------------
+
+Two builds of one commit must give the same files, so that the committed
+views can be rebuilt from the hand-off commit. Each stage writes its
+database in a fixed order, and ``make stage-checksums`` lists a checksum of
+every stage output from the netlist to the views. With
+``COMPARE_WITH=other/build/rfc`` it compares two builds and names the first
+stage that differs (the SPEF's date line and the GDS's time stamps are left
+out of the sums).
+
+The installed ``optimize_mirroring`` did not repeat. It walks the nets by
+length, but nets of equal length stay in the order of a map keyed by memory
+address, and that order changes with what ran earlier in the session. Two
+clean builds placed two flops in different orientations and parted from
+there. The flow mirrors cells with ``mirror_cells`` (``flow/mirror.tcl``)
+instead, which walks the nets by length and then by name and mirrors a cell
+where that shortens its nets. On the same legalized placement it shortened
+the nets by 1.6%, as the installed command did (1.5%), in 11 s. For the
+same reason the tree step keeps leaf buffers in the order it meets them,
+never sorted as objects, whose names hold their addresses.
+
 Constraints
 -----------
 
