@@ -9,8 +9,8 @@ edge, and a stream needs no crossing wires at the top level. Every other port
 takes the block as an abstract, a timing model for each corner, a netlist with
 its parasitics and a GDS, all built from one flat layout in ASAP7.
 
-The figures below come from release 1.0 (runs/runs.csv, release-1, and
-runs/release-1.0.rst) unless another run is named. The outline and pin
+The figures below come from release 1.0.1 (runs/runs.csv, release-1.0.1, and
+runs/release-1.0.1.rst) unless another run is named. The outline and pin
 positions were read from that layout's floorplan database
 (``build/rfc/2_floorplan.odb``).
 
@@ -127,13 +127,13 @@ to its pin. The registers' mean clock arrival behind the pins:
 ==============  =========  =========  =========
 Clock           SS (ps)    TT (ps)    FF (ps)
 ==============  =========  =========  =========
-``core_clk``    435.1      316.8      251.6
-``fabric_clk``  91.3       65.3       51.2
+``core_clk``    438.4      319.0      253.1
+``fabric_clk``  91.8       65.7       51.8
 ==============  =========  =========  =========
 
-The ``core_clk`` registers spread over 111.5 ps at SS. The SRAM clocks are
-taken off the tree early and lead the registers' mean arrival by 99.1 to
-145.5 ps at SS and by 66.7 to 96.3 ps at FF, where at least 60 ps is needed
+The ``core_clk`` registers spread over 104.6 ps at SS. The SRAM clocks are
+taken off the tree early and lead the registers' mean arrival by 101.0 to
+144.1 ps at SS and by 67.8 to 95.1 ps at FF, where at least 60 ps is needed
 (own clock report). The timing models count from the clock pins, so
 this insertion is inside their arcs.
 
@@ -179,7 +179,7 @@ constraints time ``fabric_rst_n`` with the AHB-Lite delay of 1.25 ns and bound
 A budget counts from the clock edge at the block's registers (their mean
 arrival), not at the clock pin. It therefore assumes that the chip's registers
 on the other end of a port are clocked at the same time as the block's, that
-is 435.1 ps after the ``core_clk`` pin at SS. Every port met its budget at
+is 438.4 ps after the ``core_clk`` pin at SS. Every port met its budget at
 all three corners. ``make handoff-reports`` lists the
 worst slack of each budget with the other sign-off figures
 (``runs/handoff-excerpts.txt``).
@@ -200,7 +200,7 @@ in the same way, because its configuration (``[power]`` in
 must then stay within the specification's 3% of the supply on each rail, with
 each ``fakeram_256x128`` drawing 4 mW and each ``fakeram7_256x32`` 1.5 mW on
 top of what their Liberty states. At 69.3 mW on the workload at TT, the
-static drop was 3.83 mV (0.55%) on ``VDD`` and 3.70 mV (0.53%) on ``VSS``,
+static drop was 3.83 mV (0.55%) on ``VDD`` and 3.69 mV (0.53%) on ``VSS``,
 fed at the 23 and 24 M9 pins of the two rails.
 
 A chip that feeds the block from bumps instead must give sign-off the bump
@@ -267,12 +267,11 @@ File                     Contents                                         Corner
 
 The first line of each committed view names its generator and the last
 commit that changed the flow's inputs, so a later commit that adds only views
-or documents writes the same first line. The content is that of one build:
-two builds of the same commit have given layouts that differ slightly (the
-mirroring of cells after the tree is not repeatable), and their models then
-differ by up to 10 ps in a port constraint. The committed models come from
-the release build, which the sign-off compared them with. The second line of
-each model notes that the SRAMs have a typical view only.
+or documents writes the same first line. Two builds of the same commit give
+the same views byte for byte, so a rebuild from the hand-off commit gives the
+committed models (flow notes, Repeatability). The sign-off compared them with
+the views of a release build that began empty in a checkout of its own. The
+second line of each model notes that the SRAMs have a typical view only.
 
 The netlist (``6_final.v``), the extracted parasitics (``6_final.spef``, one
 set for all three corners), the GDS and the SDCs (``rfc_func.sdc``,

@@ -57,3 +57,11 @@ release-1a,2026-12-23,d03f24d,sign-off,8.2,0,8.0,0,0,11692,make signoff SIGNOFF_
 release-1b,2026-12-23,4bb67ec,sign-off,,,,,,,the same clone brought to 4bb67ec: make signoff SIGNOFF_ARGS="--record --release" found every stage up to date and passed every own check (SRAM lead at FF 66.7 ps); signoff refused the combination (SIGNOFF ERROR: releases compare figures with the record)
 record-5,2026-12-23,4bb67ec,sign-off,8.2,0,8.0,0,0,11692,signoff run signoff/rfc.toml --record in the same build: SIGNOFF PASS (29 passed; record written, rebuilt 4 of 4 views)
 release-1,2026-12-23,7a601c0,sign-off,8.2,0,8.0,0,0,11692,make signoff SIGNOFF_ARGS=--release in the release build (every stage up to date): every own check passes; SIGNOFF PASS with the release bars (30 passed; lock, rebuilt 4 of 4, goals 5 of 5, record 24 of 24); runs/handoff-excerpts.txt from it
+repeat-1a,2026-12-23,57e9692,global route,-21.1,-479,15.7,0,,,make cts in a clean clone with an empty build folder (THREADS=8) then global route: the old flow's reference; wire length 555058 um; SS -70.4 ps before repair; 3_place.odb differs from repeat-1b (two flops mirrored otherwise; HPWL after optimize_mirroring 324759.5 against 324759.4 um)
+repeat-1b,2026-12-23,57e9692,placement,,,,,,,second clean clone of 57e9692 built beside repeat-1a: every stage file equal up to 3_2_global.odb; 3_place.odb differs; not compared further
+mirror-1,2026-12-23,57e9692,placement,,,,,,,stage repeats from repeat-1a's 3_3_resized.odb: repair_timing + detailed_placement + optimize_mirroring in one session twice gave equal databases (as repeat-1b); optimize_mirroring alone on that legalized placement 12 times (6 with setarch -R) gave equal databases (as repeat-1a); mirror_cells twice gave equal databases (-1.6% net length in 10.8 s)
+repeat-2a,2026-12-23,c7e334e,sign-off,7.2,0,13.4,0,0,11691,make signoff SIGNOFF_ARGS=--record in a clean clone with an empty build folder: every stage to the views (global route -28.0 ps after repair and 555056 um; 0 router violations; ECO 100 swaps from -3.4 to +7.2 ps); every own check passes; SIGNOFF FAIL on rebuilt alone (the committed views of release 1.0); views and record committed (8a7d6f8)
+record-6,2026-12-23,8a7d6f8,sign-off,7.2,0,13.4,0,0,11691,signoff run signoff/rfc.toml --record in repeat-2a's build with its views committed: SIGNOFF PASS (29 passed; rebuilt 4 of 4); runs/signoff.csv unchanged
+repeat-2b-1,2026-12-23,adf40ca,detailed route,,,,,,,second clean clone of the fixed flow (adf40ca; same flow inputs as c7e334e): every stage file equal to repeat-2a up to 5_1_grt.odb; detailed route killed by the kernel (out of memory) while repeat-2a's ECO and sign-off ran beside it; restarted from 5_1_grt.odb
+repeat-2b,2026-12-23,adf40ca,views,7.2,0,13.4,0,0,11691,repeat-2b's detailed route started again alone from its 5_1_grt.odb; make views to the end; make stage-checksums against repeat-2a: 22 of 22 stage files equal (1_synth.v to 6_final.gds and the four views)
+release-1.0.1,2026-12-23,8a7d6f8,sign-off,7.2,0,13.4,0,0,11691,repeat-2b's clone fast-forwarded to 8a7d6f8 (views and record only): make signoff SIGNOFF_ARGS=--release found every stage up to date; every own check passes (SRAM lead at FF 67.8 ps; scan shift 16 chains); SIGNOFF PASS with the release bars (30 passed; lock, rebuilt 4 of 4, goals 5 of 5, record 24 of 24); runs/handoff-excerpts.txt from it

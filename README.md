@@ -9,20 +9,30 @@ withdraws the 256x256 macro.
 
 ![Routed layout](runs/rfc_route_small.png)
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 7a601c0. Its build began in a clean clone of
-d03f24d with an empty build folder: `make signoff` built every stage from RTL
-to a routed, filled GDS and the hand-off views on the 2:1 outline. The
-Liberty views that this build wrote differed from the ones committed from an
-earlier build of the same flow (see Closed and open), so they were committed
-in their place (4bb67ec, which changes `views/` alone), and the clone was
-brought to that commit, where make found every stage up to date. There the
-own checks passed and `signoff run --record` wrote runs/signoff.csv
-(7a601c0), since a release compares with the record and does not write it.
-At 7a601c0, `make signoff SIGNOFF_ARGS=--release` passed every own check again and ended
-**SIGNOFF PASS** with the release bars (run release-1 in runs/runs.csv;
-runs/release-1.0.rst). The figures below come from that run.
+Release 1.0.1 is commit 8a7d6f8. It is release 1.0 with a flow that repeats:
+two builds of one commit now give the same file at every stage, from the
+netlist to the GDS and the views. The RTL, constraints, outline and the flow's
+other settings are those of release 1.0.
+
+Release 1.0 could not be rebuilt to its own views, since the installed
+`optimize_mirroring` breaks ties between nets of equal length by memory
+address. The flow now mirrors cells with its own `mirror_cells`
+(`flow/mirror.tcl`), and `make stage-checksums` compares two builds stage by
+stage (`doc/flow.rst`, Repeatability; runs/release-1.0.1.rst).
+
+The release rests on two builds of the fixed flow, each in a clean clone with
+an empty build folder. The first (repeat-2a, c7e334e) built every stage, and
+its views and sign-off record were committed (8a7d6f8; record-6 SIGNOFF PASS).
+The second (repeat-2b, cloned at adf40ca, which has the same flow inputs)
+matched the first file for file at every stage. Brought to 8a7d6f8, which
+adds the views and the record alone, it ran `make signoff
+SIGNOFF_ARGS=--release`: every own check passed and the sign-off ended
+**SIGNOFF PASS** with the release bars, its rebuilt check comparing the
+committed views with its own (run release-1.0.1 in runs/runs.csv). The
+figures below come from that run. Release 1.0 (7a601c0, run release-1) stays
+in runs/release-1.0.rst as history.
 
 The hand-off is the committed views in `views/` (abstract LEF, Liberty at SS,
 TT and FF), the report excerpts in runs/handoff-excerpts.txt and the
@@ -34,26 +44,26 @@ empty. What remains open is listed under Closed and open below.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup at SS with 5% OCV and 30 ps uncertainty, 1.0 GHz | +8.2 ps (func; shift +862.2 ps), TT +210.0 ps, FF +300.1 ps | `signoff run`, release-1 |
-| Hold at SS, TT and FF, 8 ps uncertainty | FF +8.0 ps, TT +20.6 ps, SS +25.7 ps, the same in shift | `signoff run`, release-1 |
-| Clock tree from the west edge | core_clk latency 435 ps at SS, skew 112 ps, port skew 34.3 ps, clock slew 31.5 ps | `signoff run` (clocks), release-1 |
-| SRAM clock lead at least 60 ps at FF | 66.7 to 96.3 ps at FF (99.1 to 145.5 ps at SS) on the extracted tree; the SRAMs' typical-only view makes SRAM path timing an estimate | `make final-clock-report`, release-1 |
-| Sustained throughput, one pixel per two cycles | 32,768 cycles for 16,384 pixels at the widest stripe (three 512 x 32 stripes): 2.0 | bench `+test=workload`, release-1 |
-| Composition latency at most 12 cycles | 7 to 8 cycles | bench, all runs, release-1 |
-| Power on the workload | 69.3 mW at TT (SRAMs 47.2 mW from their Liberty, an estimate; clock 4.2 mW; leakage 1.2 mW) | `signoff run` (power), release-1 |
-| Static IR drop at most 3% per rail | 0.55% (3.8 mV) on VDD, 0.53% on VSS, fed at the M9 pins (an estimate, since it rests on the SRAMs' power) | `signoff run` (ir), release-1 |
-| Slew at most 320 ps | worst 288.9 ps; capacitance worst 15.3 fF of 23.0 | `signoff run` (electrical), release-1 |
-| DRC, LVS, routing | 0 router violations; DRC 0 on the windows run; LVS metal traced to the cells' pins (the kit has no device deck) | `signoff run`, release-1 |
-| SLVT at most 35% of cells | 16.9% after synthesis, 15.2% in the final netlist (13,794 of 90,981) | `scripts/slvt_share.py` (`make checks`, `make final-check`), release-1 |
-| No trace of the withdrawn 256x256 macro in any view | none in the platform view, netlist, databases, GDS, built views and committed views (233 files) | `make check-withdrawn`, release-1 |
-| Cells and macros | 64,661 cells after synthesis (the specification's size table, corrected unit by unit); 62,096 counted by the size check (buffers and ties aside, at most 78,000 by the project's check); 8 macros | `signoff run` (size), `make checks`, release-1 |
-| Outline 2:1 from 53% utilization, die at most 33,100 um2 | die 257.04 x 128.52 um (33,034.8 um2, aspect 2.000), core 252.72 x 124.20 um; cells and macros 63.4% of the core when routed | `make place-check`, `signoff run` (goals), release-1 |
-| Full scan in 16 chains | 15 chains of 688 or 689 core_clk flops, one of 126 fabric_clk flops | `make final-check`, `make scan-shift`, release-1 |
-| Testbench coverage and mutants | lines 99.6%, branches 98.2%; mutants 27 of 30 and 18 of 20 caught; the three survivors that a unit can show are caught by `make unit` | `signoff run` (coverage, mutants), `make unit`, release-1 |
+| Setup at SS with 5% OCV and 30 ps uncertainty, 1.0 GHz | +7.2 ps (func; shift +861.8 ps), TT +210.9 ps, FF +300.2 ps | `signoff run`, release-1.0.1 |
+| Hold at SS, TT and FF, 8 ps uncertainty | FF +13.4 ps, TT +23.9 ps, SS +29.2 ps, the same in shift | `signoff run`, release-1.0.1 |
+| Clock tree from the west edge | core_clk latency 438 ps at SS, skew 105 ps, port skew 35.0 ps, clock slew 30.5 ps | `signoff run` (clocks), release-1.0.1 |
+| SRAM clock lead at least 60 ps at FF | 67.8 to 95.1 ps at FF (101.0 to 144.1 ps at SS) on the extracted tree; the SRAMs' typical-only view makes SRAM path timing an estimate | `make final-clock-report`, release-1.0.1 |
+| Sustained throughput, one pixel per two cycles | 32,768 cycles for 16,384 pixels at the widest stripe (three 512 x 32 stripes): 2.0 | bench `+test=workload`, release-1.0.1 |
+| Composition latency at most 12 cycles | 7 to 8 cycles | bench, all runs, release-1.0.1 |
+| Power on the workload | 69.3 mW at TT (SRAMs 47.2 mW from their Liberty, an estimate; clock 4.2 mW; leakage 1.2 mW) | `signoff run` (power), release-1.0.1 |
+| Static IR drop at most 3% per rail | 0.55% (3.8 mV) on VDD, 0.53% on VSS, fed at the M9 pins (an estimate, since it rests on the SRAMs' power) | `signoff run` (ir), release-1.0.1 |
+| Slew at most 320 ps | worst 293.2 ps (FF); capacitance worst 15.9 fF of 23.0 | `signoff run` (electrical), release-1.0.1 |
+| DRC, LVS, routing | 0 router violations; DRC 0 on the windows run; LVS metal traced to the cells' pins (the kit has no device deck) | `signoff run`, release-1.0.1 |
+| SLVT at most 35% of cells | 16.9% after synthesis, 15.2% in the final netlist (13,815 of 90,969) | `scripts/slvt_share.py` (`make checks`, `make final-check`), release-1.0.1 |
+| No trace of the withdrawn 256x256 macro in any view | none in the platform view, netlist, databases, GDS, built views and committed views (233 files) | `make check-withdrawn`, release-1.0.1 |
+| Cells and macros | 64,661 cells after synthesis (the specification's size table, corrected unit by unit); 62,096 counted by the size check (buffers and ties aside, at most 78,000 by the project's check); 8 macros | `signoff run` (size), `make checks`, release-1.0.1 |
+| Outline 2:1 from 53% utilization, die at most 33,100 um2 | die 257.04 x 128.52 um (33,034.8 um2, aspect 2.000), core 252.72 x 124.20 um; cells and macros 63.4% of the core when routed | `make place-check`, `signoff run` (goals), release-1.0.1 |
+| Full scan in 16 chains | 15 chains of 688 or 689 core_clk flops, one of 126 fabric_clk flops | `make final-check`, `make scan-shift`, release-1.0.1 |
+| Testbench coverage and mutants | lines 99.6%, branches 98.2%; mutants 27 of 30 and 18 of 20 caught; the three survivors that a unit can show are caught by `make unit` | `signoff run` (coverage, mutants), `make unit`, release-1.0.1 |
 
 The block is one flat level, so its flat timing is the sign-off's timing.
-The same flow in the project's own build folder (signoff-4) gave a slightly
-different layout, with setup at SS +5.4 ps and hold at FF +7.6 ps.
+Release 1.0 read +8.2 ps of setup at SS and +8.0 ps of hold at FF on its own
+layout (release-1); the new mirroring gave a slightly different one.
 
 ## RTL freeze
 
@@ -76,9 +86,10 @@ Closed:
   placement with port buffers and tie cells, 16 scan chains, the clock tree
   with SRAM taps (target derived in `doc/backend.rst` from the routed tree's
   FF/SS ratio), functional and shift-mode repair, global and detailed route,
-  the threshold-swap ECO (55 cells), fill, GDS and the hand-off views.
-- Release 1.0: `make signoff SIGNOFF_ARGS=--release` on a build that began
-  empty in a clean checkout, every own check (`checks`, `check-withdrawn`, `place-check`,
+  the threshold-swap ECO (100 cells), fill, GDS and the hand-off views.
+- Release 1.0.1: two clean builds of the fixed flow equal at every stage
+  (`make stage-checksums`), and `make signoff SIGNOFF_ARGS=--release` on the
+  second, a build that began empty in a clean checkout of its own, every own check (`checks`, `check-withdrawn`, `place-check`,
   `final-check`, `final-clock-report`, `scan-shift`, `unit`, `check-tests`)
   and SIGNOFF PASS; committed views held to the rebuilt ones by the
   sign-off; hand-off report excerpts and integration notes.
@@ -99,13 +110,11 @@ Open (nothing is on `signoff/pending`):
 - The SRAM clock target (140 ps at SS) is 0.4 ps under the bound that the
   worst measured step of each kind gives together (`doc/backend.rst`); the
   clock report on the final database checks the lead at FF.
-- The flow is not repeatable bit for bit. Two builds of the same inputs
-  mirrored 27,431 and 27,428 cells in the detailed placement after the tree
-  (`optimize_mirroring`), and from there the layouts differ slightly: setup
-  at SS after the ECO was +5.4 ps in one and +8.2 ps in the other, and the
-  Liberty models' port constraints moved by up to 9.9 ps. The committed views
-  therefore match the release build alone, and a rebuild may need its own
-  views committed before its sign-off's rebuilt check can pass.
+- About a fifth of the final netlist fixes hold: 20,489 hold buffers, 14,704
+  of them on scan links, most added by the shift stage's 20 ps margin on
+  links that already met hold (runs/hold-diagnosis.rst). The margins are set
+  by hand and the chains are stitched before the tree. No change has been
+  tried yet.
 
 ## Using it
 
@@ -122,6 +131,7 @@ and Python 3 with NumPy, all on PATH, and the ASAP7 platform at
 | `make unit` | the unit benches (settings, infrastructure, box-sum, solve, normalizer, upsampler, compositor) |
 | `make commit-views`, `make handoff-reports` | copy the built LEF and Liberty into `views/`; quote a sign-off run's reports into runs/handoff-excerpts.txt |
 | `make unit-cells` | the synthesized cells of each unit |
+| `make stage-checksums` | a checksum of every stage output; with `COMPARE_WITH=other/build/rfc` the comparison with another build, naming the first stage that differs |
 | `make eco`, `make final`, `make gds`, `make views` | the back-end stages one at a time (`doc/backend.rst`) |
 | `make cases` | regenerates the bench's inputs from the bit-true model |
 | `make model` | the model's self-checks and the accuracy study |
