@@ -6,7 +6,7 @@ THREADS ?= 8
 SOLVE_MULTIPLIERS ?= 6
 export THREADS SOLVE_MULTIPLIERS
 
-.PHONY: all ci model cases checks check-tests unit signoff final-check final-clock-report scan-shift clean
+.PHONY: all ci model cases checks check-tests unit signoff final-check final-clock-report scan-shift hold-budget clean
 
 all: place
 
@@ -51,7 +51,7 @@ ci:
 # The whole sign-off: every stage to GDS and the hand-off views, the project's own checks, then the command.
 # Every check runs even when one before it fails; the target fails if any did. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
-OWN_CHECKS := checks check-withdrawn place-check final-check final-clock-report scan-shift unit check-tests
+OWN_CHECKS := checks check-withdrawn place-check final-check final-clock-report scan-shift hold-budget unit check-tests
 SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
@@ -72,6 +72,11 @@ final-clock-report:
 # a shift through every chain of the final netlist
 scan-shift: $(BUILD)/rfc/6_final.odb
 	scripts/scan_shift.sh $(BUILD)/rfc/6_final.v $(BUILD)/rfc/scan_chains.txt
+
+# hold buffers by stage and final logic area against the release's budgets
+hold-budget: $(BUILD)/rfc/6_final.odb
+	openroad -no_init -no_splash -exit -python scripts/area_breakdown.py $(BUILD)/rfc > $(BUILD)/rfc/reports/area_breakdown.txt
+	python3 scripts/check_hold_budget.py $(BUILD)/rfc/reports/area_breakdown.txt
 
 clean:
 	rm -rf $(BUILD)/rfc $(BUILD)/platform $(BUILD)/signoff

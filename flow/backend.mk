@@ -8,6 +8,8 @@ ROUTE_THREADS ?= 8
 # scan
 export SCAN_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
 export SCAN_STRIP ?= 3
+# After the tree the core chains are stitched again by region, in rows of this many regions (flow/scan_order.tcl).
+export SCAN_REGION_COLUMNS ?= 5
 
 # clock tree
 export CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -20,8 +22,14 @@ export MACRO_CLOCK_LEAD ?= 140
 export MACRO_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_L
 export MACRO_CLOCK_PIN ?= clk
 export MACRO_CLOCK_LEAD_MIN ?= 60
+# Hold margins: HOLD_MARGIN on the placement estimate after the tree (the shift stage's second repair uses it
+# too), ROUTE_HOLD_MARGIN on global-route parasitics. The global-route repair sees every endpoint again, so
+# HOLD_MARGIN need only keep that repair small; ROUTE_HOLD_MARGIN must cover the loss of slack from global
+# route to extraction. Release 1.0.1 read +16.0 ps of FF hold after the global-route repair and +13.4 ps at
+# sign-off (runs/release-1.0.1.rst); ROUTE_HOLD_MARGIN of 10 ps is set from that loss, and every build
+# measures the loss again, endpoint by endpoint, in reports/hold_slacks_*.txt (scripts/hold_margin.py).
 export HOLD_MARGIN ?= 5
-export ROUTE_HOLD_MARGIN ?= 25
+export ROUTE_HOLD_MARGIN ?= 10
 export ROUTE_SLEW_MARGIN ?= 20
 export ECO_SETUP_MARGIN ?= 5
 export ECO_ROUNDS ?= 4
@@ -55,13 +63,15 @@ gds: $(PHYSICAL_DIR)/6_final.gds
 $(PHYSICAL_DIR)/3_4_scan.odb $(PHYSICAL_DIR)/4_1_tree.odb $(PHYSICAL_DIR)/4_2_func.odb $(PHYSICAL_DIR)/4_cts.odb $(PHYSICAL_DIR)/6_final.odb: THREADS = $(BACKEND_THREADS)
 $(PHYSICAL_DIR)/5_1_grt.odb $(PHYSICAL_DIR)/5_route.odb $(PHYSICAL_DIR)/5_3_eco.odb: THREADS = $(ROUTE_THREADS)
 
-$(PHYSICAL_DIR)/3_4_scan.odb: $(PHYSICAL_DIR)/3_place.odb $(call stamped,flow/scan_stitch.tcl flow/flow_checks.tcl flow/timing.tcl)
+$(PHYSICAL_DIR)/3_4_scan.odb: $(PHYSICAL_DIR)/3_place.odb $(call stamped,flow/scan_stitch.tcl flow/scan_units.tcl flow/flow_checks.tcl flow/timing.tcl)
 	$(call OPENROAD,flow/scan_stitch.tcl,3_4_scan)
 
-$(PHYSICAL_DIR)/4_1_tree.odb: $(PHYSICAL_DIR)/3_4_scan.odb $(call stamped,flow/cts.tcl flow/mirror.tcl flow/timing.tcl)
+$(PHYSICAL_DIR)/4_1_tree.odb: $(PHYSICAL_DIR)/3_4_scan.odb $(call stamped,flow/cts.tcl flow/mirror.tcl flow/timing.tcl \
+	flow/scan_units.tcl flow/scan_order.tcl)
 	export CTS_STEP=tree; $(call OPENROAD,flow/cts.tcl,4_1_tree)
 
-$(PHYSICAL_DIR)/4_2_func.odb: $(PHYSICAL_DIR)/4_1_tree.odb $(call stamped,flow/cts.tcl flow/mirror.tcl flow/timing.tcl)
+$(PHYSICAL_DIR)/4_2_func.odb: $(PHYSICAL_DIR)/4_1_tree.odb $(call stamped,flow/cts.tcl flow/mirror.tcl flow/timing.tcl \
+	flow/scan_units.tcl)
 	export CTS_STEP=repair; $(call OPENROAD,flow/cts.tcl,4_2_cts)
 
 # hold and removal of the shift mode's reset paths

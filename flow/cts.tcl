@@ -1,6 +1,7 @@
 # Clock tree, macro clocks and timing repair of rfc; CTS_STEP picks the step
 source $::env(FLOW_DIR)/flow_checks.tcl
 source $::env(FLOW_DIR)/mirror.tcl
+source $::env(FLOW_DIR)/scan_units.tcl
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(SETUP_TCL)
 
@@ -157,6 +158,9 @@ if {$step eq "tree"} {
   }
   utl::info FLW 74 "$moved registers moved down to a leaf of their branch"
 
+  # scan chains in clock order (flow/scan_order.tcl); the repair step repairs the new links' slew and load
+  estimate_parasitics -placement
+  source $::env(FLOW_DIR)/scan_order.tcl
   estimate_parasitics -placement
   set means [branch_means]
   dict for {branch mean} $means {
@@ -291,6 +295,9 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
+# The scan links stitched again after the tree run up to the scan ports on the west edge: their slew and load
+# are repaired first.
+repair_design
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns $::env(SETUP_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 report_stage_timing $reports/cts_timing.txt "after repair"

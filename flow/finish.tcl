@@ -54,6 +54,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $results/6_final.v
 
+# hold slack of the final netlist on the placement estimate, against the extraction below (margin study)
+estimate_parasitics -placement
+write_hold_slacks $reports/hold_slacks_final_placement.txt
+
 # timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
 # extract_parasitics alone annotates nothing: the timer reads the SPEF that it
@@ -63,6 +67,7 @@ write_spef $results/6_final.spef
 read_spef_corners $results/6_final.spef
 file delete $reports/final_timing.txt
 report_stage_timing $reports/final_timing.txt "routed, extracted"
+write_hold_slacks $reports/hold_slacks_final_extracted.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 -scenes SS \
   > $reports/final_paths.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 -scenes FF > $reports/final_hold_paths.txt

@@ -6,7 +6,8 @@
 # same reason.
 export VIEW_INPUTS := Makefile design.json rtl constraints flow scripts \
 	:!flow/handoff.mk :!scripts/commit_views.sh :!scripts/handoff_reports.py :!scripts/area_breakdown.py \
-	:!scripts/stage_checksums.py :!scripts/hold_diagnosis.tcl :!scripts/hold_diagnosis.py
+	:!scripts/stage_checksums.py :!scripts/hold_diagnosis.tcl :!scripts/hold_diagnosis.py :!scripts/hold_margin.py \
+	:!scripts/check_hold_budget.py
 
 # commit of the flow's inputs, for the views' first line
 # The file is rewritten only when the commit changes, and the views depend on it, so a commit that changes an input

@@ -32,9 +32,13 @@ if {$step eq "global"} {
   # on M2 and M3 (35% used, M5 to M7 under 12%), and setup at SS read -79.8 ps
   # before repair against -54.3 ps with it, hold at FF -38.2 against +0.1 ps
   # (runs/runs.csv, grt-4-layers).
+  # hold slack on the placement estimate, for the margin study
+  estimate_parasitics -placement
+  write_hold_slacks $reports/hold_slacks_placement.txt
   global_route -congestion_report_file $reports/congestion.rpt -verbose -resistance_aware
   estimate_parasitics -global_routing
   report_stage_timing $reports/route_timing.txt "after global routing"
+  write_hold_slacks $reports/hold_slacks_global_route.txt
 
   # repair on global-route parasitics
   # global_route sets its resistance-aware mode anew on every call, so the
@@ -46,15 +50,16 @@ if {$step eq "global"} {
   global_route -start_incremental -resistance_aware
   repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
   repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns $::env(SETUP_REPAIR_TNS)
-  # Global-route parasitics read wires slower than extraction does (the
-  # exploratory route gained 170 ps of setup and lost 40 ps of hold at FF from
-  # global route to extraction), so hold is repaired here with a wider margin.
+  # ROUTE_HOLD_MARGIN covers the loss of hold slack from these parasitics to
+  # extraction; flow/backend.mk says where its figure comes from, and the
+  # hold_slacks_*.txt reports of this stage and the final one measure it again.
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -resistance_aware
   estimate_parasitics -global_routing
   report_stage_timing $reports/route_timing.txt "after repair on global routes"
+  write_hold_slacks $reports/hold_slacks_global_route_repaired.txt
 
   global_connect
   check_supplies

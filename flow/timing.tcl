@@ -94,3 +94,17 @@ proc read_spef_corners {file} {
     read_spef -corner $corner $file
   }
 }
+
+# hold slack at FF of every endpoint within slack_max ps, one line an endpoint (pin or port, slack in ps), for
+# the study of how hold slack changes from one parasitic estimate to the next (scripts/hold_margin.py)
+proc write_hold_slacks {file {slack_max 60}} {
+  set handle [open $file w]
+  set count 0
+  foreach path_end [find_timing_paths -path_delay min -scenes FF -group_path_count 1000000 -endpoint_path_count 1 \
+                      -slack_max $slack_max] {
+    puts $handle [format "%s %.2f" [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+    incr count
+  }
+  close $handle
+  utl::info FLW 159 "$count hold endpoints within $slack_max ps at FF written to [file tail $file]"
+}

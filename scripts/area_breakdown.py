@@ -195,6 +195,7 @@ def main():
     # rows: (class, stage, what) -> [added, removed, changed, area]
     rows = {}
     unclassified = []
+    hold_added = {}
     for stage in STAGES[1:]:
         db, block = load(folder, stage)
         current = cells(block)
@@ -223,6 +224,8 @@ def main():
             if label == "scan enable tree" and root_port(block, name) != "scan_en":
                 label = "setup repair"
                 what = "buffers on other nets (repair_design, scan stitch)"
+            if label == "hold buffers" and event == "add":
+                hold_added[name] = stage
             what = what.format(kind=kind(old, master) if event == "change" else "")
             row = rows.setdefault((label, stage, what), [0, 0, 0, 0])
             row[{"add": 0, "remove": 1, "change": 2}[event]] += 1
@@ -242,6 +245,13 @@ def main():
     placed_count = sum(1 for _, _, macro in previous.values() if not macro)
     placed_area = sum(area for _, area, macro in previous.values() if not macro)
     print_table(folder, rows, base_count, base_area, final_count, final_area, placed_count, placed_area)
+
+    # hold buffers still in the final netlist, by the stage that added them, for scripts/check_hold_budget.py
+    kept = Counter(stage for name, stage in hold_added.items() if name in previous)
+    print()
+    print(f"Hold buffers in the final netlist: {sum(kept.values())} "
+          f"(4_2_func {kept['4_2_func']}, 4_cts {kept['4_cts']}, 5_1_grt {kept['5_1_grt']})")
+    print(f"Final logic area: {um2(final_area, False)} um2")
 
 
 def um2(area, sign=True):
