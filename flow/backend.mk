@@ -33,6 +33,10 @@ export ROUTE_HOLD_MARGIN ?= 10
 export ROUTE_SLEW_MARGIN ?= 20
 export ECO_SETUP_MARGIN ?= 5
 export ECO_ROUNDS ?= 4
+# hold on extracted parasitics at FF that the ECO brings up by slower threshold flavours, and the setup slack
+# that a cell must keep to be slowed
+export ECO_HOLD_MARGIN ?= 2
+export ECO_HOLD_SETUP_GUARD ?= 40
 export SETUP_REPAIR_TNS ?= 0
 export CTS_SDC := $(abspath $(SDC))
 export SHIFT_SDC := $(abspath constraints/rfc_shift.sdc)
@@ -85,7 +89,7 @@ $(PHYSICAL_DIR)/5_route.odb: $(PHYSICAL_DIR)/5_1_grt.odb $(call stamped,flow/rou
 	export ROUTE_STEP=detailed; $(call OPENROAD,flow/route.tcl,5_2_route)
 
 # timing ECO on the routed database
-$(PHYSICAL_DIR)/5_3_eco.odb: $(PHYSICAL_DIR)/5_route.odb $(call stamped,flow/eco.tcl flow/eco_apply.tcl flow/timing.tcl)
+$(PHYSICAL_DIR)/5_3_eco.odb: $(PHYSICAL_DIR)/5_route.odb $(call stamped,flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl flow/timing.tcl)
 	$(call OPENROAD,flow/eco.tcl,5_3_eco)
 	$(call OPENROAD,flow/eco_apply.tcl,5_3_eco_apply)
 

@@ -8,6 +8,7 @@
 # violations in its first pass, and an earlier one stopped with a segmentation fault (eco-1-trial).
 source $::env(FLOW_DIR)/flow_checks.tcl
 source $::env(FLOW_DIR)/timing.tcl
+source $::env(FLOW_DIR)/eco_hold.tcl
 source $::env(SETUP_TCL)
 
 set results $::env(RESULTS_DIR)
@@ -42,22 +43,6 @@ proc slvt_twin {inst} {
     return ""
   }
   return $twin
-}
-
-# whether a cell belongs to the clock network: it drives a clock net (tree buffers and clock gates), or it is
-# combinational and a clock net feeds it (the SRAM clock buffers). Registers, clocked at their clock pin, stay
-# open to the swap.
-proc on_clock_net {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 set handle [open $reports/eco_swaps.txt w]
@@ -131,8 +116,11 @@ dict for {name target} $drivers {
 }
 incr swapped $count
 report_stage_timing $reports/eco_timing.txt "after the slew round, $count drivers swapped to SLVT"
-close $handle
 utl::info FLW 100 "ECO: $swapped cells swapped to SLVT"
+
+# hold (flow/eco_hold.tcl)
+hold_swaps $handle $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SETUP_GUARD) $::env(ECO_ROUNDS)
+close $handle
 
 # The database is written by flow/eco_apply.tcl, in a session of its own that reads the routed database again and
 # applies the swaps: extract_parasitics drops the router's patches, so a database written here would lose them.

@@ -51,6 +51,7 @@ RULES = [
     ("5_1_grt", "add", r"(load_slew|wire)\d+$", r"BUF", "setup repair", "slew buffers on global routes (repair_design)"),
     ("5_1_grt", "change", r"", r"", "setup repair", "{kind} on global routes (repair_design or _timing)"),
     ("5_3_eco", "change", r"", r"_ASAP7_75t_SL$", "ECO", "threshold swaps to SLVT (eco_swaps.txt)"),
+    ("5_3_eco", "change", r"", r"_ASAP7_75t_(L|R)$", "ECO", "threshold swaps to slower flavours for hold (eco_swaps.txt)"),
     ("6_final", "add", r"FILLER_", r"FILLER", "fill", "fillers (filler_placement)"),
 ]
 CLASSES = ["scan swap", "placement rebuffer", "port buffers", "ties", "setup repair", "scan enable tree",
