@@ -11,7 +11,8 @@ before it:
 Database                 Script                Contents
 =======================  ====================  ==============================================
 ``3_4_scan.odb``         ``scan_stitch.tcl``   16 scan chains, port buffers, scan enable tree
-``4_1_tree.odb``         ``cts.tcl``           clock tree of the registers
+``4_1_tree.odb``         ``cts.tcl``           clock tree of the registers, chains stitched
+                         ``scan_order.tcl``    again in clock order
 ``4_2_func.odb``                               SRAM clocks, setup and hold repair
 ``4_cts.odb``            ``shift_hold.tcl``    hold and removal repair in scan shift
 ``5_1_grt.odb``          ``route.tcl``         global routes, repair on their parasitics
@@ -82,6 +83,56 @@ reads. After a comment line it has one line for each chain: the chain's number
 
 ``reports/scan_chains.txt`` gives the length of each chain in flops and in
 wire between them (1,000 to 2,000 um).
+
+These chains serve placement and the tree step alone: once the tree is
+built they are stitched again in clock order (below), and that step writes
+``scan_chains.txt`` anew.
+
+Chains in clock order
+~~~~~~~~~~~~~~~~~~~~~
+
+A scan link is a bare path from one flop's ``QN`` to the next flop's ``SI``,
+with about 30 ps of wire and pin delay at FF. Where both flops hang on one
+clock leaf (the buffer or clock gate that drives their clock pins), the link
+meets hold with 14 ps or more at FF (runs/hold-diagnosis.rst). Where the
+capture flop hangs on a leaf that is clocked later, or on a leaf whose common
+point with the launch leaf lies high in the tree, the skew and the derate
+below the common point can take more than that. The chains stitched by
+location crossed leaves on 7,072 of their 10,434 links, and most of the
+20,489 hold buffers of release 1.0.1 sat on such links.
+
+``flow/scan_order.tcl``, sourced by the tree step once the tree, its trims and
+the moves to the leaves are done, stitches the chains again:
+
+- Each flop's clock leaf is the driver of its clock pin, and its arrival is
+  the midway of the early and late arrival at FF on the placement estimate.
+  A leaf's arrival is the mean over its scan flops, and its centre the mean of
+  their positions.
+- The ``core_clk`` units (a flop, or a synchronizer's two stages) are sorted
+  by the height of their leaf's centre and cut into three rows of equal
+  count, and each row by the leaf's x into five regions of equal count
+  (``SCAN_REGION_COLUMNS``). Units of one leaf stay together, unless a cut
+  falls inside the leaf. Each region is a chain, numbered row by row from
+  the south-west. The ``fabric_clk`` flops stay in chain 15.
+- Inside a chain the leaves follow one another from the latest arrival to
+  the earliest, so that a link that crosses leaves is captured no later than
+  it is launched. Inside a leaf the nearest unit comes next, starting from
+  the chain's ``scan_in`` buffer, and the first unit is a single flop.
+- Each ``SI`` is reconnected to the ``QN`` before it, the chain's first flop to
+  its ``scan_in`` buffer and its ``scan_out`` buffer to the last ``QN``. A
+  buffer that drove only old links would be removed; on the current netlist
+  there were none. ``repair_design`` in the repair step then repairs slew and
+  load of the new links.
+
+``reports/scan_order.txt`` gives each chain's flops, leaves, links across
+leaves, links whose capture flop arrives later (by the flops' own arrivals,
+which differ from their leaf's mean by a few picoseconds), and wire between
+flops. On the current netlist (build of 6a91df3, runs/hold-recovery.rst) the
+chains hold 688 or 689 flops (chain 15: 126) and cross leaves on 1,061
+links, against 7,072 before. 225 links are captured later than launched by
+the flops' own arrivals, by 3.7 ps at most. The wire between flops grew from
+about 20,000 um to 44,000 um, since a chain now jumps from leaf to leaf
+across its region.
 
 Clock tree
 ----------
@@ -182,8 +233,11 @@ Repair after the tree
 
 Once the tree exists, ``::clock_tree_built`` is set and the SDC is read again,
 so that the port delays count from the registers' mean arrival at each
-corner. The three corners are loaded together, so setup is repaired where it
-is worst (SS) and hold where it is worst (FF), with a hold margin of 5 ps.
+corner. ``repair_design`` first repairs slew and load of the scan links
+stitched in the tree step (53 buffers on 20 nets on the current netlist).
+The three corners are loaded together, so setup is repaired where it
+is worst (SS) and hold where it is worst (FF), with a hold margin of 5 ps
+(``HOLD_MARGIN``; see Hold margins).
 Setup repair works on the worst endpoint in each pass (``-repair_tns 0``). On
 a fifth of the 1,121 failing endpoints it had not finished its first round
 after 19 minutes, while the worst-path repair ends in about two. The cells are
@@ -217,10 +271,26 @@ synchronizer out and the pin drives the core reset directly, timed like the
 other test inputs, so these paths need hold and removal repair of their own:
 the sign-off trial found -100.3 ps of removal at SS and -14.9 ps of hold at FF
 there (runs/signoff-trial-1.rst). ``flow/shift_hold.tcl`` reads the shift SDC
-alone after the functional repair, repairs hold at every corner with a 20 ps
-margin (``SHIFT_HOLD_MARGIN``) and legalizes the new buffers. The buffers lie
-on ``core_rst_n``'s paths, which the functional SDC bounds only by a 1000 ps
-maximum delay.
+alone after the functional repair and repairs hold in two passes, then
+legalizes the new buffers:
+
+1. The paths from ``core_rst_n`` alone, at every corner, to a 20 ps margin
+   (``SHIFT_HOLD_MARGIN``). For this pass the session cuts hold from every
+   register and every other input; the cuts are unset after it and reach no
+   SDC that sign-off reads. These buffers lie on ``core_rst_n``'s paths,
+   which the functional SDC bounds only by a 1000 ps maximum delay.
+2. Every shift path to the functional margin (``HOLD_MARGIN``). The functional
+   repair has already brought the same paths to that margin with the same
+   clocks, derates and hold uncertainty, so this pass adds buffers only where
+   shift timing differs, or where the legalization after the functional
+   repair took a few picoseconds off.
+
+Release 1.0.1 repaired every shift path to 20 ps in one pass, and 10,301
+buffers came of it, 6 of them on the reset paths (runs/hold-diagnosis.rst).
+On the current netlist the first pass adds 6 buffers (reset hold at FF from
+-40.3 to +27.4 ps) and the second 19 (FF from +1.0 to +5.1 ps).
+``reports/shift_timing.txt`` has the slack before and after each pass, and
+``reports/shift_reset_paths.txt`` the worst reset paths after the first.
 
 Routing
 -------

@@ -7,7 +7,7 @@
 export VIEW_INPUTS := Makefile design.json rtl constraints flow scripts \
 	:!flow/handoff.mk :!scripts/commit_views.sh :!scripts/handoff_reports.py :!scripts/area_breakdown.py \
 	:!scripts/stage_checksums.py :!scripts/hold_diagnosis.tcl :!scripts/hold_diagnosis.py :!scripts/hold_margin.py \
-	:!scripts/check_hold_budget.py
+	:!scripts/check_hold_budget.py :!scripts/reset_hold_slacks.tcl
 
 # commit of the flow's inputs, for the views' first line
 # The file is rewritten only when the commit changes, and the views depend on it, so a commit that changes an input
@@ -44,3 +44,22 @@ STAGE_UPTO ?=
 stage-checksums:
 	python3 scripts/stage_checksums.py $(if $(COMPARE_WITH),compare,list) $(PHYSICAL_DIR) $(COMPARE_WITH) \
 	  $(if $(STAGE_UPTO),--upto $(STAGE_UPTO))
+
+# hold margin study
+# The change of hold slack at FF, endpoint by endpoint: placement estimate to global route (same netlist, before
+# the global-route repair), global route after its repair to extraction, placement estimate to extraction of the
+# final netlist, and the scan-shift paths from core_rst_n from placement estimate to extraction.
+.PHONY: hold-margins
+HOLD_REPORTS = $(PHYSICAL_DIR)/reports
+hold-margins: THREADS = $(BACKEND_THREADS)
+hold-margins: $(PHYSICAL_DIR)/6_final.odb scripts/reset_hold_slacks.tcl scripts/hold_margin.py
+	export HOLD_SLACK_DIR=$(HOLD_REPORTS); $(call OPENROAD,scripts/reset_hold_slacks.tcl,reset_hold_slacks)
+	{ python3 scripts/hold_margin.py $(HOLD_REPORTS)/hold_slacks_placement.txt \
+	    $(HOLD_REPORTS)/hold_slacks_global_route.txt && echo && \
+	  python3 scripts/hold_margin.py $(HOLD_REPORTS)/hold_slacks_global_route_repaired.txt \
+	    $(HOLD_REPORTS)/hold_slacks_final_extracted.txt && echo && \
+	  python3 scripts/hold_margin.py $(HOLD_REPORTS)/hold_slacks_final_placement.txt \
+	    $(HOLD_REPORTS)/hold_slacks_final_extracted.txt && echo && \
+	  python3 scripts/hold_margin.py $(HOLD_REPORTS)/reset_slacks_placement.txt \
+	    $(HOLD_REPORTS)/reset_slacks_extracted.txt 60; } > $(HOLD_REPORTS)/hold_margins.txt
+	cat $(HOLD_REPORTS)/hold_margins.txt

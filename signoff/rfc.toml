@@ -61,7 +61,7 @@ reason = "test_mode bypasses the reset synchronizer in scan shift, so the pin dr
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "scan chains are stitched after placement and stitched again in clock order after the clock tree; the RTL ties scan_out low"
 
 # Outputs that the AHB-Lite protocol fixes, and inputs that the block does not use
 [[allow]]
@@ -75,6 +75,17 @@ what = "unread_input"
 names = ["compose_data[24]", "compose_data[25]", "compose_data[26]", "compose_data[27]", "compose_data[28]", "compose_data[29]", "compose_data[30]",
          "compose_data[31]", "guide_data[26]", "guide_data[27]", "guide_data[28]", "guide_data[29]", "guide_data[30]", "htrans[0]", "hprot", "hburst"]
 reason = "the compositor takes only the color of a compose word, since the trimap and the stripe start come from the guide stream; guide_data[30:26] are ignored bits of the pixel format; a transfer is taken on htrans[1] alone, and the slave ignores the protection and burst type as AHB-Lite allows a slave to"
+
+# Targets of release 1.1, the project's own and no limit of the specification: the final logic's cell area and
+# the workload power at TT, no higher than release 1.0's 69.3 mW. The hold-buffer budget, which sign-off does not
+# report, is the own check make hold-budget.
+[[goal]]
+figure = "cell_area_um2"
+max = 11000
+
+[[goal]]
+figure = "power_mw"
+max = 69.3
 
 # Committed hand-off views against the ones just built
 [[rebuilt]]
