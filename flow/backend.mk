@@ -33,7 +33,7 @@ export ROUTE_HOLD_MARGIN ?= 10
 export ROUTE_SLEW_MARGIN ?= 20
 export ECO_SETUP_MARGIN ?= 5
 export ECO_ROUNDS ?= 4
-# hold on extracted parasitics at FF that the ECO brings up by slower threshold flavours, and the setup slack
+# hold on extracted parasitics at every corner that the ECO brings up by slower threshold flavours, and the setup slack
 # that a cell must keep to be slowed
 export ECO_HOLD_MARGIN ?= 2
 export ECO_HOLD_SETUP_GUARD ?= 40

@@ -19,11 +19,13 @@ proc on_clock_net {inst} {
 
 
 # hold
-# An endpoint that extraction shows under ECO_HOLD_MARGIN at FF gets a slower cell on its path: the driver whose
-# worst setup slack is largest moves one threshold flavour up (SLVT to LVT, LVT to RVT), which keeps its outline,
-# pins and wires. On a bare scan link that driver is the launching flop. A driver is taken only while its setup
-# slack stays at least ECO_HOLD_SETUP_GUARD, far more than the flavour step costs it; clock cells are left as
-# they are, and so are do-not-touch cells.
+# An endpoint that extraction shows under ECO_HOLD_MARGIN at any corner gets a slower cell on its path: the
+# driver whose worst setup slack is largest moves one threshold flavour up (SLVT to LVT, LVT to RVT), which
+# keeps its outline, pins and wires. On a bare scan link that driver is the launching flop. A driver is taken
+# only while its setup slack stays at least ECO_HOLD_SETUP_GUARD, far more than the flavour step costs it; clock
+# cells are left as they are, and so are do-not-touch cells. Every corner is searched: the first build with
+# this round (hold-1a) met hold at FF on extraction but missed it by 1.5 ps at SS on scan_in[12], whose port
+# buffer drives a long wire to a late leaf.
 proc slower_twin {inst} {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $name -> base flavour]} {
@@ -43,7 +45,7 @@ proc hold_swaps {handle margin guard rounds} {
     # The paths are read in full first: a slack query starts a new search, which frees the path ends.
     set paths {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-                        -slack_max $margin -scenes FF] {
+                        -slack_max $margin] {
       set drivers {}
       foreach pin [[$path_end path] pins] {
         if {[$pin is_top_level_port] || ![$pin is_driver]} {
