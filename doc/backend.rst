@@ -311,6 +311,45 @@ with no violation. The kit's technology LEF states no antenna rules and the
 library has no diode cell, so ``check_antennas`` must find nothing and there
 is nothing to repair.
 
+Hold margins
+------------
+
+Each repair brings hold to a margin over the parasitics it sees, and the
+margin must cover what the next, better estimate takes off. The global-route
+and final stages write the FF hold slack of every endpoint within 60 ps
+(``reports/hold_slacks_*.txt``), and ``make hold-margins`` compares them
+endpoint by endpoint with ``scripts/hold_margin.py``. On hold-1a
+(runs/hold-recovery.rst):
+
+=======================================  ========  ========  ========  ========  ========
+Change of FF hold slack, endpoints       Taken     Least     0.1%      1%        Median
+below 20 ps before it, ps
+=======================================  ========  ========  ========  ========  ========
+placement estimate to global route       9,900     -14.7     -10.0     -3.8      +0.5
+(``4_cts`` netlist, before its repair)
+global route after repair to extraction  9,103     -12.9     -10.7     -5.4      -0.7
+placement estimate to extraction         9,660     -14.4     -9.5      -3.7      -0.2
+(final netlist)
+=======================================  ========  ========  ========  ========  ========
+
+- ``HOLD_MARGIN`` (5 ps, placement estimate, tree stage and the shift
+  stage's second pass) has only to keep the global-route repair small,
+  since that repair sees every endpoint again. 5 ps covers the loss to
+  global route of all but 1% of the endpoints; on hold-1a 11 endpoints fell
+  under 0 ps there and 256 under the global-route margin.
+- ``ROUTE_HOLD_MARGIN`` (10 ps, global-route parasitics) covers the loss to
+  extraction of all but 0.1% of the endpoints. The rest, up to 12.9 ps on
+  hold-1a, is left to the ECO's hold round on extracted parasitics (Timing
+  ECO, below); a margin of 13 ps would cover it all. Links inside one leaf
+  sit at 15 to 20 ps on global routes, so the margin of 25 ps that release
+  1.0.1 used repaired about 11,700 endpoints there, most of them links that
+  needed nothing; 15 ps repaired 1,113 (hold-1b) and 10 ps 320.
+- ``SHIFT_HOLD_MARGIN`` (20 ps) serves the paths from ``core_rst_n``
+  alone. Their four endpoints within 60 ps lost 4.8 to 6.0 ps from
+  placement estimate to extraction on hold-1a (22.8 ps left at FF), so a
+  margin of 6 ps would have served; 20 ps was kept for this release, and it
+  costs at most the six buffers of that pass.
+
 Final layout
 ------------
 
@@ -350,13 +389,25 @@ from -7.7 to +5.9 ps in 27 cells and left FF hold at +11.2 ps
 its round and the slack or slew that called for it, and
 ``reports/eco_timing.txt`` the slack after each round.
 
+A hold round follows (``flow/eco_hold.tcl``): every endpoint under 2 ps
+(``ECO_HOLD_MARGIN``) at any corner gets one driver on its path moved one
+threshold flavour slower (SLVT to LVT, LVT to RVT), the driver with the most
+setup slack, and only while that slack is at least 40 ps
+(``ECO_HOLD_SETUP_GUARD``). On a bare scan link the driver is the launching
+flop. The swap keeps outline, pins and wires, like the setup swaps, and so
+needs no buffer and no reroute. The first version searched FF alone; on
+hold-1a it swapped 2 cells, left FF hold at +2.1 ps, and SS hold missed by
+1.5 ps on ``scan_in[12]``, whose port buffer drives a long wire to the
+first flop of its chain on a late leaf. It now searches every corner.
+
 Two earlier versions that added, resized and moved cells and rerouted their
 nets did not finish: one let the legalizer move every cell, and its detailed
 routing stopped with a segmentation fault (runs/runs.csv, eco-1-trial); the
 other locked every unchanged cell and rerouted 53 nets, and the detailed
 router then reported over 700,000 violations in its first pass
 (eco-2-reroute). The swap ECO repairs setup and, where a stronger driver is
-enough, slew: a hold miss, or a slew miss that the SLVT driver leaves, needs a
+enough, slew, and hold by the slower flavours: a hold miss that a flavour
+step does not cover, or a slew miss that the SLVT driver leaves, needs a
 buffer, and so a reroute.
 
 Hand-off views

@@ -48,18 +48,19 @@ stage-checksums:
 # hold margin study
 # The change of hold slack at FF, endpoint by endpoint: placement estimate to global route (same netlist, before
 # the global-route repair), global route after its repair to extraction, placement estimate to extraction of the
-# final netlist, and the scan-shift paths from core_rst_n from placement estimate to extraction.
+# final netlist, and the scan-shift paths from core_rst_n from placement estimate to extraction. Endpoints under
+# 20 ps are taken, those that a repair to a margin of up to 20 ps sees; the reset paths all.
 .PHONY: hold-margins
 HOLD_REPORTS = $(PHYSICAL_DIR)/reports
 hold-margins: THREADS = $(BACKEND_THREADS)
 hold-margins: $(PHYSICAL_DIR)/6_final.odb scripts/reset_hold_slacks.tcl scripts/hold_margin.py
 	export HOLD_SLACK_DIR=$(HOLD_REPORTS); $(call OPENROAD,scripts/reset_hold_slacks.tcl,reset_hold_slacks)
 	{ python3 scripts/hold_margin.py $(HOLD_REPORTS)/hold_slacks_placement.txt \
-	    $(HOLD_REPORTS)/hold_slacks_global_route.txt && echo && \
+	    $(HOLD_REPORTS)/hold_slacks_global_route.txt 20 && echo && \
 	  python3 scripts/hold_margin.py $(HOLD_REPORTS)/hold_slacks_global_route_repaired.txt \
-	    $(HOLD_REPORTS)/hold_slacks_final_extracted.txt && echo && \
+	    $(HOLD_REPORTS)/hold_slacks_final_extracted.txt 20 && echo && \
 	  python3 scripts/hold_margin.py $(HOLD_REPORTS)/hold_slacks_final_placement.txt \
-	    $(HOLD_REPORTS)/hold_slacks_final_extracted.txt && echo && \
+	    $(HOLD_REPORTS)/hold_slacks_final_extracted.txt 20 && echo && \
 	  python3 scripts/hold_margin.py $(HOLD_REPORTS)/reset_slacks_placement.txt \
 	    $(HOLD_REPORTS)/reset_slacks_extracted.txt 60; } > $(HOLD_REPORTS)/hold_margins.txt
 	cat $(HOLD_REPORTS)/hold_margins.txt

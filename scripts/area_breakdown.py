@@ -42,6 +42,7 @@ RULES = [
     ("4_1_tree", "add", r"wire\d+$", r"BUF", "clock tree", "clock net buffers wire* (-repair_clock_nets)"),
     ("4_1_tree", "add", r"clock_trim_\d+$", r"BUF", "clock tree", "trims ahead of early clock gates"),
     ("4_2_func", "add", r".*_clock_buffer$", r"BUF", "clock tree", "SRAM clock taps"),
+    ("4_2_func", "add", r"(load_slew|wire)\d+$", r"BUF", "scan links", "buffers on the chains in clock order (repair_design)"),
     ("4_2_func", "add", r"hold\d+$", r"BUF", "hold buffers", "functional hold after the tree (repair_timing)"),
     ("4_2_func", "add", r"((rebuffer|clone)\d+|split\d*)$", r"", "setup repair", "buffers, clones after the tree (repair_timing)"),
     ("4_2_func", "change", r"", r"", "setup repair", "{kind} after the tree (repair_timing)"),
@@ -55,7 +56,7 @@ RULES = [
     ("6_final", "add", r"FILLER_", r"FILLER", "fill", "fillers (filler_placement)"),
 ]
 CLASSES = ["scan swap", "placement rebuffer", "port buffers", "ties", "setup repair", "scan enable tree",
-           "clock tree", "hold buffers", "ECO"]
+           "clock tree", "scan links", "hold buffers", "ECO"]
 APART = ["taps", "fill"]
 DBU_PER_UM = None
 
@@ -63,7 +64,8 @@ NOTES = """\
 How the classes are told apart:
 - Ties are known by their master (TIE*), since repair_tie_fanout names each after its load.
 - hold* is one name at three stages; the stage tells functional, shift-mode and global-route hold apart.
-- wire* is repair_design's long-wire name at the scan stitch and global route, and the clock tree's at 4_1_tree
+- wire* is repair_design's long-wire name at the scan stitch, after the tree (the chains stitched again in clock
+  order, flow/scan_order.tcl) and at global route, and the clock tree's at 4_1_tree
   (clock_tree_synthesis -repair_clock_nets); it is split by stage.
 - The buffers that repair_design adds at the scan stitch are split by connection: a buffer whose input traces back
   through buffers to the scan_en port belongs to the scan enable tree, the others count as setup repair.
