@@ -6,8 +6,9 @@
 # core chain takes the flops of one region of the core, region by region in rows of SCAN_REGION_COLUMNS, so
 # that the chains keep nearly equal lengths. Inside a chain the flops of one leaf (the clock buffer or gate that
 # drives their clock pins) are neighbours, and the leaves follow one another from the latest clock arrival at
-# FF to the earliest, so that every link that crosses leaves is captured no later than it is launched. Chain 15
-# keeps the fabric_clk flops. The scan ports, their buffers and scan_chains.txt keep their names and format.
+# FF to the earliest, so that every link that crosses leaves is captured no later than it is launched, except
+# the links to and from the two flops nearest the mean arrival that head and end each chain. Chain 15 keeps the
+# fabric_clk flops. The scan ports, their buffers and scan_chains.txt keep their names and format.
 
 # early and late arrival of the rising clock edge at a clock pin at FF, in ps
 proc ff_clock_times {pin} {
@@ -111,6 +112,11 @@ foreach unit [concat [dict get $scan_units core] [dict get $scan_units fabric]] 
   }
   dict set unit_leaf $unit [dict get $flop_leaf [lindex $unit 0]]
 }
+set domain_mean [dict create]
+foreach name {core fabric} {
+  set times [lmap inst [concat {*}[dict get $scan_units $name]] {dict get $flop_arrival $inst}]
+  dict set domain_mean $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
 set leaf_arrival [dict create]
 set leaf_x [dict create]
 set leaf_y [dict create]
@@ -119,6 +125,45 @@ dict for {leaf times} $leaf_sum {
   set points [dict get $leaf_points $leaf]
   dict set leaf_x $leaf [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   dict set leaf_y $leaf [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+}
+
+# Chain ends
+# The first and last flop of a chain face the scan ports, whose budgets count from the registers' mean arrival,
+# and sign-off holds every port register within 50 ps of that mean. In clock order a chain would start on its
+# latest leaf and end on its earliest: on the first build so ordered (hold-1a) four such flops lay up to 53 ps
+# from the mean at SS, and a scan_in path missed hold at SS by 1 ps. So the single flop nearest the mean
+# arrival heads the chain and the unit whose last flop is nearest it ends the chain. Their two links into and
+# out of the ordered leaves are captured later than launched, and the hold repair buffers them.
+proc port_ends {order mean} {
+  global flop_arrival
+  set head -1
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set unit [lindex $order $index]
+    if {[llength $unit] > 1} {
+      continue
+    }
+    set off [expr {abs([dict get $flop_arrival [lindex $unit 0]] - $mean)}]
+    if {$head < 0 || $off < $head_off} {
+      set head $index
+      set head_off $off
+    }
+  }
+  if {$head < 0} {
+    utl::error FLW 160 "a chain holds synchronizer stages alone"
+  }
+  set first [lindex $order $head]
+  set order [lreplace $order $head $head]
+  set tail -1
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set off [expr {abs([dict get $flop_arrival [lindex $order $index end]] - $mean)}]
+    if {$tail < 0 || $off < $tail_off} {
+      set tail $index
+      set tail_off $off
+    }
+  }
+  set last [lindex $order $tail]
+  set order [lreplace $order $tail $tail]
+  return [concat [list $first] $order [list $last]]
 }
 
 # regions
@@ -164,7 +209,8 @@ foreach region $regions {
   if {$in_buffer eq "NULL"} {
     utl::error FLW 154 "no scan_in_buffer_$chain from the stitching before the tree"
   }
-  lappend order_chains [clock_order $region [$in_buffer getLocation]]
+  set mean [dict get $domain_mean [expr {$chain < $core_chain_count ? "core" : "fabric"}]]
+  lappend order_chains [port_ends [clock_order $region [$in_buffer getLocation]] $mean]
   incr chain
 }
 

@@ -149,3 +149,58 @@ Both builds lie far under the budget of 10,000. hold-1a went on to detailed
 routing; hold-1b was stopped at global route, since it differs from hold-1a
 only in the margin of that stage and a second detailed route at the same time
 does not fit in the machine's memory.
+
+Detailed route, ECO and final stage (hold-1a)
+---------------------------------------------
+
+Detailed routing ended with 0 violations and 0 antenna nets after 38.7
+minutes on eight threads (28.0 GB peak), with 449,728 um of wire (release
+1.0.1: 439,709 um). On the extracted wires before the ECO, SS setup read
+-6.0 ps (TNS -16.3 ps), SS hold -1.5 ps, TT hold +2.9 ps and FF hold
++1.7 ps. One setup round swapped 108 cells to SLVT (SS +5.1 ps); the slew
+round found nothing.
+
+The hold round first searched FF alone: it swapped two launching flops to
+RVT and left FF at +2.1 ps, but SS hold stayed at -1.5 ps on
+``scan_in[12]`` to ``u_boxsum.u_window.last[214]_reg/SI``. That chain's
+first flop hangs on a late leaf (481 ps at SS against the ports' 417 ps),
+and its ``scan_in`` buffer on the west edge drives a long wire to it (38 ps,
+147 ps of slew at SS). The global-route repair had seen it above its 10 ps
+margin. The round was made to search every corner (4000352), and the ECO,
+final and view stages ran again: three swaps (``scan_in_buffer_12`` and the
+two flops, all to RVT), SS hold +5.0 ps, TT +5.2 ps, FF +2.1 ps, SS setup
++5.1 ps on the extracted final database. The first version's reports are
+kept outside the checkout; ``reports/eco_swaps.txt`` of the build lists
+the swaps of the second.
+
+Hold margins, measured on this build (``make hold-margins``, endpoints under
+20 ps before each change; the reset paths all):
+
+=======================================  ========  ========  ========  ========  ========  ==============
+Change of FF hold slack, ps              Taken     Least     0.1%      1%        Median    Under 0 after
+=======================================  ========  ========  ========  ========  ========  ==============
+placement estimate to global route       9,900     -14.7     -10.0     -3.8      +0.5      11 (-7.5)
+(``4_cts`` netlist, before its repair)
+global route after repair to extraction  9,103     -12.9     -10.7     -5.4      -0.7      0 (+2.1 least)
+placement estimate to extraction         9,660     -14.4     -9.5      -3.7      -0.2      0
+(final netlist)
+reset paths from ``core_rst_n`` in       4         -6.0      -6.0      -6.0      -5.9      0 (+22.8 least)
+shift, placement estimate to extraction
+=======================================  ========  ========  ========  ========  ========  ==============
+
+``HOLD_MARGIN`` of 5 ps covers the first change for more than 99% of the
+endpoints, and the global-route repair takes the rest. ``ROUTE_HOLD_MARGIN``
+of 10 ps covers the second for all but 0.1% (the 0.1% quantile is -10.7 ps);
+the tail, up to 12.9 ps, is the ECO hold round's, and no endpoint of it fell
+under 0 ps at FF, since each had more than the margin on global routes. A
+margin of 13 ps would cover every endpoint measured here, at the cost of the
+endpoints between 10 and 13 ps on global routes (between 256 and 984 lie
+under 10 and 15 ps). ``SHIFT_HOLD_MARGIN`` of 20 ps exceeds the reset
+paths' measured loss of 6 ps; it was kept for this release and costs at
+most the six buffers of its pass.
+
+Hold buffers and area (``make hold-budget``, ``scripts/area_breakdown.py``):
+1,508 hold buffers in the final netlist (functional 1,152, shift stage 25,
+global route 331), against 20,489 in release 1.0.1, and 10,316.3 um2 of
+final logic against 11,690.6 um2: PASS against the budgets of 10,000, 1,000
+and 11,000 um2.
