@@ -10,6 +10,8 @@ export SCAN_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
 export SCAN_STRIP ?= 3
 # After the tree the core chains are stitched again by region, in rows of this many regions (flow/scan_order.tcl).
 export SCAN_REGION_COLUMNS ?= 5
+# Flops nearest the mean clock arrival that may end a core chain, per chain end (flow/scan_order.tcl).
+export SCAN_END_POOL ?= 10
 
 # clock tree
 export CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

@@ -134,6 +134,7 @@ dict for {leaf times} $leaf_sum {
 # from the mean at SS, and a scan_in path missed hold at SS by 1 ps. So the single flop nearest the mean
 # arrival heads the chain and the unit whose last flop is nearest it ends the chain. Their two links into and
 # out of the ordered leaves are captured later than launched, and the hold repair buffers them.
+# Used for the fabric chain, whose flops all lie near their mean.
 proc port_ends {order mean} {
   global flop_arrival
   set head -1
@@ -195,8 +196,61 @@ if {$core_chain_count % $columns != 0} {
   utl::error FLW 153 "$core_chain_count core chains do not fill rows of $columns regions"
 }
 set rows [expr {$core_chain_count / $columns}]
+
+# core chain ends
+# A region lying wholly on early or late leaves has no flop near the mean arrival: in build hold-2, which took
+# the ends from each chain's own region, chain 11 began on a flop 38.5 ps after the ports' reference at FF and
+# its scan_in path missed hold by 0.3 ps at FF after the ECO. So the ends of the core chains come from the
+# whole core: the single flops nearest the mean arrival form a pool of SCAN_END_POOL per end, and each chain
+# takes the pool flop nearest its scan_in buffer as its head and the one nearest its scan_out buffer as its
+# tail. They leave the regions before these are cut, so the chains keep equal lengths.
+set pool_keyed {}
+foreach unit [dict get $scan_units core] {
+  if {[llength $unit] == 1} {
+    lappend pool_keyed [list [expr {abs([dict get $flop_arrival [lindex $unit 0]] - [dict get $domain_mean core])}] \
+      [[lindex $unit 0] getName] $unit]
+  }
+}
+set pool_keyed [lsort -real -index 0 [lsort -index 1 $pool_keyed]]
+set pool [lmap item [lrange $pool_keyed 0 [expr {2 * $core_chain_count * $::env(SCAN_END_POOL) - 1}]] {lindex $item 2}]
+proc nearest_unit {pool point} {
+  set best -1
+  for {set index 0} {$index < [llength $pool]} {incr index} {
+    set reach [distance $point [[lindex $pool $index 0] getLocation]]
+    if {$best < 0 || $reach < $best_reach} {
+      set best $index
+      set best_reach $reach
+    }
+  }
+  return $best
+}
+set chain_ends {}
+set taken [dict create]
+for {set chain 0} {$chain < $core_chain_count} {incr chain} {
+  set in_buffer [$scan_block findInst "scan_in_buffer_$chain"]
+  set out_buffer [port_driver [$scan_block findBTerm "scan_out\[$chain\]"]]
+  if {$in_buffer eq "NULL" || $out_buffer eq "NULL"} {
+    utl::error FLW 161 "chain $chain has no scan port buffers from the stitching before the tree"
+  }
+  set head [nearest_unit $pool [$in_buffer getLocation]]
+  set first [lindex $pool $head]
+  set pool [lreplace $pool $head $head]
+  set tail [nearest_unit $pool [$out_buffer getLocation]]
+  set last [lindex $pool $tail]
+  set pool [lreplace $pool $tail $tail]
+  lappend chain_ends [list $first $last]
+  dict set taken $first 1
+  dict set taken $last 1
+}
+set core_rest {}
+foreach unit [dict get $scan_units core] {
+  if {![dict exists $taken $unit]} {
+    lappend core_rest $unit
+  }
+}
+
 set regions {}
-foreach row [cut [by_leaf_centre y [dict get $scan_units core]] $rows] {
+foreach row [cut [by_leaf_centre y $core_rest] $rows] {
   lappend regions {*}[cut [by_leaf_centre x $row] $columns]
 }
 lappend regions [dict get $scan_units fabric]
@@ -209,8 +263,12 @@ foreach region $regions {
   if {$in_buffer eq "NULL"} {
     utl::error FLW 154 "no scan_in_buffer_$chain from the stitching before the tree"
   }
-  set mean [dict get $domain_mean [expr {$chain < $core_chain_count ? "core" : "fabric"}]]
-  lappend order_chains [port_ends [clock_order $region [$in_buffer getLocation]] $mean]
+  if {$chain < $core_chain_count} {
+    lassign [lindex $chain_ends $chain] first last
+    lappend order_chains [concat [list $first] [clock_order $region [$in_buffer getLocation]] [list $last]]
+  } else {
+    lappend order_chains [port_ends [clock_order $region [$in_buffer getLocation]] [dict get $domain_mean fabric]]
+  }
   incr chain
 }
 
@@ -324,8 +382,10 @@ foreach order $order_chains {
   }
   incr total_cross $cross
   incr total_late $late
-  puts $handle [format "chain %2d  %5d flops  %4d leaves  %4d links across leaves  %3d captured later (most %.1f ps)  %8.1f um between flops" \
-    $chain [llength $flops] [dict size $leaves] $cross $late $worst [expr {$wire / double([$scan_block getDbUnitsPerMicron])}]]
+  set mean [dict get $domain_mean [expr {$chain < $core_chain_count ? "core" : "fabric"}]]
+  puts $handle [format "chain %2d  %5d flops  %4d leaves  %4d links across leaves  %3d captured later (most %.1f ps)  %8.1f um between flops  ends %+.1f %+.1f ps from the mean" \
+    $chain [llength $flops] [dict size $leaves] $cross $late $worst [expr {$wire / double([$scan_block getDbUnitsPerMicron])}] \
+    [expr {[dict get $flop_arrival [lindex $flops 0]] - $mean}] [expr {[dict get $flop_arrival [lindex $flops end]] - $mean}]]
   incr chain
 }
 close $handle
