@@ -117,7 +117,17 @@ the moves to the leaves are done, stitches the chains again:
 - Inside a chain the leaves follow one another from the latest arrival to
   the earliest, so that a link that crosses leaves is captured no later than
   it is launched. Inside a leaf the nearest unit comes next, starting from
-  the chain's ``scan_in`` buffer, and the first unit is a single flop.
+  the chain's ``scan_in`` buffer.
+- The chain's ends face the scan ports, whose budgets count from the
+  registers' mean arrival, and sign-off holds each port register within
+  50 ps of that mean. So the single flop of the chain nearest the mean
+  arrival is taken out and heads the chain, and the unit whose last flop is
+  nearest the mean ends it. Their links into the latest leaf and out of the
+  earliest are captured later than launched, and the hold repair buffers
+  them. Without this step (build hold-1a) a chain started on its latest leaf
+  and ended on its earliest, and sign-off found four port registers up to
+  53.1 ps from the mean at SS and a ``scan_in`` path 1 ps short of hold at
+  SS.
 - Each ``SI`` is reconnected to the ``QN`` before it, the chain's first flop to
   its ``scan_in`` buffer and its ``scan_out`` buffer to the last ``QN``. A
   buffer that drove only old links would be removed; on the current netlist
@@ -126,12 +136,14 @@ the moves to the leaves are done, stitches the chains again:
 
 ``reports/scan_order.txt`` gives each chain's flops, leaves, links across
 leaves, links whose capture flop arrives later (by the flops' own arrivals,
-which differ from their leaf's mean by a few picoseconds), and wire between
-flops. On the current netlist (build of 6a91df3, runs/hold-recovery.rst) the
-chains hold 688 or 689 flops (chain 15: 126) and cross leaves on 1,061
-links, against 7,072 before. 225 links are captured later than launched by
-the flops' own arrivals, by 3.7 ps at most. The wire between flops grew from
-about 20,000 um to 44,000 um, since a chain now jumps from leaf to leaf
+which differ from their leaf's mean by a few picoseconds, and the links at
+the chain's ends), and wire between flops. On the current netlist (build
+hold-2, runs/hold-recovery.rst) the chains hold 688 or 689 flops (chain 15:
+126) and cross leaves on 1,093 links, against 7,072 before. 257 links are
+captured later than launched, the 32 links at the chain ends by up to
+68.5 ps; the others keep the order of hold-1a, where they were captured
+later by 3.7 ps at most. The wire between flops grew from
+about 20,200 um to 45,200 um, since a chain now jumps from leaf to leaf
 across its region.
 
 Clock tree
@@ -234,7 +246,7 @@ Repair after the tree
 Once the tree exists, ``::clock_tree_built`` is set and the SDC is read again,
 so that the port delays count from the registers' mean arrival at each
 corner. ``repair_design`` first repairs slew and load of the scan links
-stitched in the tree step (53 buffers on 20 nets on the current netlist).
+stitched in the tree step (49 buffers on 17 nets in build hold-2).
 The three corners are loaded together, so setup is repaired where it
 is worst (SS) and hold where it is worst (FF), with a hold margin of 5 ps
 (``HOLD_MARGIN``; see Hold margins).
@@ -287,8 +299,8 @@ legalizes the new buffers:
 
 Release 1.0.1 repaired every shift path to 20 ps in one pass, and 10,301
 buffers came of it, 6 of them on the reset paths (runs/hold-diagnosis.rst).
-On the current netlist the first pass adds 6 buffers (reset hold at FF from
--40.3 to +27.4 ps) and the second 19 (FF from +1.0 to +5.1 ps).
+In build hold-2 the first pass adds 6 buffers (reset hold at FF from
+-40.4 to +27.3 ps) and the second 18 (FF from +0.7 to +5.1 ps).
 ``reports/shift_timing.txt`` has the slack before and after each pass, and
 ``reports/shift_reset_paths.txt`` the worst reset paths after the first.
 

@@ -204,3 +204,73 @@ Hold buffers and area (``make hold-budget``, ``scripts/area_breakdown.py``):
 global route 331), against 20,489 in release 1.0.1, and 10,316.3 um2 of
 final logic against 11,690.6 um2: PASS against the budgets of 10,000, 1,000
 and 11,000 um2.
+
+Sign-off of hold-1a
+-------------------
+
+hold-1a's views were copied into its checkout and ``make signoff
+SIGNOFF_ARGS=--record`` ran there (hold-1a-record; not committed). Every own
+check passed, ``make hold-budget`` among them. The sign-off failed two items
+of 45 and 16, and passed 27 checks: power 68.80 mW at TT, final logic
+10,316.3 um2, SS setup +5.1 ps, 449,729 um of wire.
+
+- Port skew at SS: 53.1 ps against 50 ps, four of 167 port registers over
+  (``u_boxsum.u_window.delay[0][1902]_reg`` at 387.1 ps against a mean of
+  440.3 ps). In clock order each chain began on its latest leaf and ended
+  on its earliest, and those two flops face the scan ports.
+- Hold at SS: -0.97 ps on ``scan_in[4]`` to the first flop of chain 4, a
+  long port-buffer wire to a late leaf. The flow's own final timing read
+  +5.0 ps at SS: with the three corners loaded in one session the ports'
+  reference arrival differs from the sign-off's, which loads one corner at a
+  time, by several picoseconds on these paths.
+
+hold-2: chain ends from each chain's region
+-------------------------------------------
+
+Commit cf83451 heads each chain with the single flop of its region nearest
+the mean FF arrival, and ends it with the unit whose last flop is nearest it;
+the build (hold-2) ran from the tree stage in hold-1a's clone:
+
+=====================================  ==============  ==============
+Figure                                 hold-1a         hold-2
+=====================================  ==============  ==============
+Links across leaves                    1,061           1,093
+Hold buffers: functional, shift,       1,152, 25,      1,186, 24,
+global route                           331 (1,508)     339 (1,549)
+SS setup after global-route repair     -32.6 ps        -34.4 ps
+Detailed route                         0 violations    0 violations
+ECO swaps to SLVT, slower for hold     108, 3          111, 3
+Flow's final timing, SS setup          +5.1 ps         +7.0 ps
+Flow's final timing, hold SS/TT/FF     +5.0/+5.2/      +1.3/-0.3/
+                                       +2.1 ps         -0.3 ps
+Sign-off port skew at SS               53.1 ps (fail)  35.0 ps
+Sign-off hold (worst corner)           SS -0.97 ps     SS -7.3 ps
+                                       (fail)          (fail)
+Sign-off setup at SS                   +5.1 ps         +7.0 ps
+Power at TT, final logic area          68.80 mW,       68.78 mW,
+                                       10,316.3 um2    10,319 um2
+Wire length (sign-off)                 449,729 um      450,560 um
+=====================================  ==============  ==============
+
+hold-2's sign-off (``signoff run`` into its own folder, hold-2-signoff)
+passed 28 checks, its goals 7 of 7 (the two of release 1.1 among them), and
+the clock checks; it failed hold on one endpoint in both modes at every
+corner, ``scan_in[11]`` to ``u_boxsum.u_window.last[68]_reg/SI`` (SS
+-7.3 ps, TT -6.1 ps, FF -2.4 ps), and the record, which still holds release
+1.0.1's figures. The region of chain 11 lies on late leaves: its nearest
+flop to the mean arrival is clocked 38.5 ps after the ports' reference at
+FF. The ECO's hold round had already moved ``scan_in_buffer_11`` to RVT and
+had no slower driver left on that path.
+
+hold-3: chain ends from the whole core
+--------------------------------------
+
+Commit 570e02d takes the chain ends from a pool of the single flops nearest
+the mean arrival in the whole core (``SCAN_END_POOL`` = 10 a chain end), the
+nearest to each chain's ``scan_in`` buffer as head and to its ``scan_out``
+buffer as tail, before the regions are cut. On the tree database of the
+working checkout every end lies within 0.5 ps of the mean at FF
+(``reports/scan_order.txt``), with 1,090 links across leaves. The build
+(hold-3, from the tree stage in the same clone) had not reached its views
+when this record was written; its stages are content-stamped, so a later
+``make views`` at 570e02d or after continues from what it wrote.

@@ -65,3 +65,10 @@ record-6,2026-12-23,8a7d6f8,sign-off,7.2,0,13.4,0,0,11691,signoff run signoff/rf
 repeat-2b-1,2026-12-23,adf40ca,detailed route,,,,,,,second clean clone of the fixed flow (adf40ca; same flow inputs as c7e334e): every stage file equal to repeat-2a up to 5_1_grt.odb; detailed route killed by the kernel (out of memory) while repeat-2a's ECO and sign-off ran beside it; restarted from 5_1_grt.odb
 repeat-2b,2026-12-23,adf40ca,views,7.2,0,13.4,0,0,11691,repeat-2b's detailed route started again alone from its 5_1_grt.odb; make views to the end; make stage-checksums against repeat-2a: 22 of 22 stage files equal (1_synth.v to 6_final.gds and the four views)
 release-1.0.1,2026-12-23,8a7d6f8,sign-off,7.2,0,13.4,0,0,11691,repeat-2b's clone fast-forwarded to 8a7d6f8 (views and record only): make signoff SIGNOFF_ARGS=--release found every stage up to date; every own check passes (SRAM lead at FF 67.8 ps; scan shift 16 chains); SIGNOFF PASS with the release bars (30 passed; lock, rebuilt 4 of 4, goals 5 of 5, record 24 of 24); runs/handoff-excerpts.txt from it
+hold-1a-grt,2026-12-24,6a91df3,global route,-32.6,-1366,3.4,0,,,clean clone (cloned at 27c6199; 3_place.odb equal to release 1.0.1's; brought to 6a91df3 before the scan stage): chains stitched again in clock order after the tree (1061 links across leaves); 1152 functional and 25 shift-stage hold buffers; ROUTE_HOLD_MARGIN 10 ps: 331 hold buffers on 320 endpoints; wire 561533 um; SS -75.9 ps before repair
+hold-1b,2026-12-24,5c76efd,global route,-33.0,-1688,6.9,0,,,second clean clone with ROUTE_HOLD_MARGIN 15 ps (all stage files equal to hold-1a up to 4_cts.odb): 1144 hold buffers on 1113 endpoints at global route; stopped there (one detailed route at a time fits in memory)
+hold-1a-eco1,2026-12-24,497c2f5,final,5.1,0,2.1,0,,10316,hold-1a detailed route (0 violations; 38.7 min; 449728 um) and ECO: 108 cells to SLVT (SS -6.0 to +5.1 ps); the hold round searched FF alone (2 flops to RVT; FF +2.1 ps) and left SS hold at -1.5 ps on scan_in[12]
+hold-1a,2026-12-24,4000352,final,5.1,0,2.1,0,,10316,hold-1a ECO again with the hold round over every corner: 3 cells to RVT (scan_in_buffer_12 and two flops); SS hold +5.0 ps; make hold-margins (global route to extraction least -12.9 ps; reset paths -6.0 ps); make hold-budget PASS (1508 hold buffers; 10316.3 um2)
+hold-1a-record,2026-12-24,4000352,sign-off,5.1,0,-1.0,0,0,10316,make signoff SIGNOFF_ARGS=--record with hold-1a's views copied in: every own check passes; SIGNOFF FAIL (27 passed): SS hold -0.97 ps on scan_in[4] to the first flop of chain 4 and port skew 53.1 ps at SS (4 of 167 port registers over 50 ps), since each chain started on its latest leaf and ended on its earliest; power 68.80 mW; not committed
+hold-2,2026-12-24,cf83451,final,7.0,0,-0.3,0,,10319,hold-1a's clone from the tree stage with chain ends from each region: 1093 links across leaves; hold buffers 1186 + 24 + 339 = 1549; SS -34.4 ps after the global-route repair; 0 router violations; ECO 111 cells to SLVT and 3 slower for hold; flow's final hold SS +1.3 TT -0.3 FF -0.3 ps (scan_in[11], no slower driver left)
+hold-2-signoff,2026-12-24,cf83451,sign-off,7.0,0,-7.3,0,0,10319,signoff run into its own folder with hold-2's views copied in: SIGNOFF FAIL (28 passed): hold on scan_in[11] to u_boxsum.u_window.last[68]_reg/SI (SS -7.3; TT -6.1; FF -2.4 ps) in both modes and the record (release 1.0.1's figures); clocks pass (port skew 35.0 ps at SS); goals 7 of 7 (cell area 10319 um2; power 68.78 mW); wire 450560 um
