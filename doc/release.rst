@@ -106,5 +106,8 @@ These remain, each with its best figure and cause:
   worst measured step of each kind would give together on one SRAM. The
   least lead in this release is 67.8 ps at FF.
 * About a fifth of the final netlist fixes hold (20,489 hold buffers, 14,704
-  on scan links). Their causes are in runs/hold-diagnosis.rst, and no change
-  has been tried yet.
+  on scan links). Their causes are in runs/hold-diagnosis.rst. The flow after
+  this release stitches the chains again in clock order and derives its hold
+  margins (runs/hold-recovery.rst); its builds so far cut the hold buffers to
+  about 1,550, but none is signed off yet, so release 1.0.1 stays the
+  release.

@@ -40,6 +40,42 @@ integration notes (`doc/integration.rst`); `doc/release.rst` is the release
 note. No target of the specification is missed, and `signoff/pending` is
 empty. What remains open is listed under Closed and open below.
 
+## Release 1.1 in progress: hold-buffer recovery
+
+Release 1.0.1 ends with 20,489 hold buffers in a final netlist of 90,969
+cells; most sit on scan links (runs/hold-diagnosis.rst). The flow now
+stitches the scan chains again after the clock tree in clock order
+(`flow/scan_order.tcl`), repairs only the `core_rst_n` paths at the shift
+stage's 20 ps margin, repairs hold on global routes to 10 ps instead of 25,
+with both functional margins measured endpoint by endpoint (`make
+hold-margins`), and lets the ECO move a driver one threshold flavour slower
+for hold on extracted parasitics. `make hold-budget` checks the project's
+own budgets of release 1.1: at most 10,000 hold buffers, at most 1,000 from
+the shift stage, at most 11,000 um2 of final logic; `signoff/rfc.toml` adds
+the goals of at most 11,000 um2 of cell area and 69.3 mW of power.
+
+| Figure | Release 1.0.1 (release-1.0.1, 8a7d6f8) | Build hold-2 (cf83451) |
+|---|---|---|
+| Hold buffers: functional, shift stage, global route | 6,887, 10,301, 3,301 (20,489) | 1,186, 24, 339 (1,549) |
+| Final logic area (sign-off `cell_area_um2`) | 11,690.6 um2 | 10,319 um2 |
+| Power on the workload at TT | 69.25 mW | 68.78 mW |
+| Links across clock leaves | 7,072 | 1,093 |
+| Wire length | 439,709 um | 450,560 um |
+| SS setup, sign-off | +7.2 ps | +7.0 ps |
+| Port skew at SS | 35.0 ps | 35.0 ps |
+| Hold, sign-off | FF +13.4 ps | SS -7.3 ps on one `scan_in` path (fail) |
+
+Release 1.1 is not signed off. Three builds measured the change
+(runs/hold-recovery.rst): hold-1a failed port skew (53.1 ps at SS) and one
+`scan_in` hold path by 1 ps, since in clock order every chain began on its
+latest leaf and ended on its earliest; hold-2 took each chain's ends from
+the flops of its region nearest the mean arrival, which passed port skew
+but left one region's head 38.5 ps late at FF and its `scan_in` path 7.3 ps
+short of hold at SS. Commit 570e02d takes the ends from the flops nearest
+the mean in the whole core; its build (hold-3) had not reached its views in
+this session. Every hold-buffer, area and power figure above meets the
+release 1.1 budgets on hold-2, but not on a signed-off layout.
+
 ## Targets and measured results
 
 | Target (specification) | Measured | Run |
@@ -110,11 +146,20 @@ Open (nothing is on `signoff/pending`):
 - The SRAM clock target (140 ps at SS) is 0.4 ps under the bound that the
   worst measured step of each kind gives together (`doc/backend.rst`); the
   clock report on the final database checks the lead at FF.
-- About a fifth of the final netlist fixes hold: 20,489 hold buffers, 14,704
-  of them on scan links, most added by the shift stage's 20 ps margin on
-  links that already met hold (runs/hold-diagnosis.rst). The margins are set
-  by hand and the chains are stitched before the tree. No change has been
-  tried yet.
+- About a fifth of the release's final netlist fixes hold: 20,489 hold
+  buffers, 14,704 of them on scan links (runs/hold-diagnosis.rst). The flow
+  at 570e02d and after changes that (Release 1.1 in progress, above), but
+  no build of it is signed off yet: hold-2 met the budgets (1,549 hold
+  buffers, 10,319 um2, 68.78 mW) and failed hold by 7.3 ps on one `scan_in`
+  path; hold-3, with the fix, did not finish in this session.
+- `SHIFT_HOLD_MARGIN` stays 20 ps although the reset paths lost only 6.0 ps
+  from placement estimate to extraction (hold-1a); it costs at most six
+  buffers. `ROUTE_HOLD_MARGIN` of 10 ps covers the measured loss of all but
+  0.1% of the endpoints (up to 12.9 ps); the ECO's hold round takes the rest.
+- The flow's own final timing, with three corners in one session, read
+  scan-port hold paths up to 8.6 ps more optimistic than the sign-off
+  (hold-2: +1.3 ps against -7.3 ps at SS); the ECO's 2 ps hold margin does
+  not cover that on port paths.
 
 ## Using it
 
@@ -127,7 +172,8 @@ and Python 3 with NumPy, all on PATH, and the ASAP7 platform at
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants, the unit benches, the flow through placement, early sign-off, the withdrawn-macro and floorplan checks, and the checks' own fault tests |
 | `make synth`, `make place` | synthesis and the physical flow to a placed database in `build/rfc/` |
-| `make signoff` | every stage to GDS and the hand-off views, the project's own checks (`checks`, `check-withdrawn`, `place-check`, `final-check`, `final-clock-report`, `scan-shift`, `unit`, `check-tests`), then the whole sign-off; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make signoff` | every stage to GDS and the hand-off views, the project's own checks (`checks`, `check-withdrawn`, `place-check`, `final-check`, `final-clock-report`, `scan-shift`, `hold-budget`, `unit`, `check-tests`), then the whole sign-off; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make hold-budget`, `make hold-margins` | hold buffers by stage and final logic area against the release 1.1 budgets; the change of FF hold slack endpoint by endpoint from placement estimate to global route to extraction, and of the scan-shift reset paths |
 | `make unit` | the unit benches (settings, infrastructure, box-sum, solve, normalizer, upsampler, compositor) |
 | `make commit-views`, `make handoff-reports` | copy the built LEF and Liberty into `views/`; quote a sign-off run's reports into runs/handoff-excerpts.txt |
 | `make unit-cells` | the synthesized cells of each unit |
