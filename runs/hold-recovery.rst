@@ -271,6 +271,28 @@ nearest to each chain's ``scan_in`` buffer as head and to its ``scan_out``
 buffer as tail, before the regions are cut. On the tree database of the
 working checkout every end lies within 0.5 ps of the mean at FF
 (``reports/scan_order.txt``), with 1,090 links across leaves. The build
-(hold-3, from the tree stage in the same clone) had not reached its views
-when this record was written; its stages are content-stamped, so a later
-``make views`` at 570e02d or after continues from what it wrote.
+(hold-3, from the tree stage in the same clone) reached its views:
+
+=====================================  ==============
+Figure                                 hold-3
+=====================================  ==============
+Links across leaves                    1,090
+Hold buffers: functional, shift,       1,171, 23,
+global route                           317 (1,511)
+SS setup after global-route repair     -34.7 ps (TNS -1,471)
+FF hold after global-route repair      +5.0 ps
+Extracted before the ECO               SS -10.2 ps, hold SS -3.4 ps
+ECO swaps to SLVT, slower for hold     164, 2
+Flow's final timing                    SS setup +6.0 ps; hold SS +7.8,
+                                       TT +8.9, FF +2.6 ps
+=====================================  ==============
+
+``signoff run signoff/rfc.toml --record`` in the clone with hold-3's views
+copied in (hold-3-signoff; neither views nor record committed) had, when
+this record was written, passed every setup, hold, recovery and removal
+item in both modes at every corner (slack 45 of 45), and failed
+``electrical``: 36 pins over the 320 ps slew limit at FF in both modes,
+the worst ``_097458_/A2`` at 341.5 ps (317.6 ps on hold-2, so this net lay
+at the limit already). The run had not ended; its other checks are not
+recorded here. The flow's ECO slew round, which reads its three corners in
+one session, found no slew miss on this layout.

@@ -72,8 +72,9 @@ latest leaf and ended on its earliest; hold-2 took each chain's ends from
 the flops of its region nearest the mean arrival, which passed port skew
 but left one region's head 38.5 ps late at FF and its `scan_in` path 7.3 ps
 short of hold at SS. Commit 570e02d takes the ends from the flops nearest
-the mean in the whole core; its build (hold-3) had not reached its views in
-this session. Every hold-buffer, area and power figure above meets the
+the mean in the whole core; its build hold-3 (1,511 hold buffers) passed
+every sign-off slack item in both modes and all corners, but failed slew at
+FF on 36 pins (341.5 ps against 320 ps), so it is not signed off either. Every hold-buffer, area and power figure above meets the
 release 1.1 budgets on hold-2, but not on a signed-off layout.
 
 ## Targets and measured results
@@ -151,7 +152,8 @@ Open (nothing is on `signoff/pending`):
   at 570e02d and after changes that (Release 1.1 in progress, above), but
   no build of it is signed off yet: hold-2 met the budgets (1,549 hold
   buffers, 10,319 um2, 68.78 mW) and failed hold by 7.3 ps on one `scan_in`
-  path; hold-3, with the fix, did not finish in this session.
+  path; hold-3, with the fix, met every slack item and failed slew at FF
+  on 36 pins (341.5 ps against 320 ps; runs/hold-recovery.rst).
 - `SHIFT_HOLD_MARGIN` stays 20 ps although the reset paths lost only 6.0 ps
   from placement estimate to extraction (hold-1a); it costs at most six
   buffers. `ROUTE_HOLD_MARGIN` of 10 ps covers the measured loss of all but
