@@ -314,9 +314,18 @@ platform's adjustment of 0.25), and it stops with an error on any overflow,
 after writing its congestion report, so that no congested route reaches the
 detailed router. Slew, setup and hold are then repaired once more on the
 global routes' parasitics, inside an incremental global route. Slew is
-repaired to 80% of its limit (``ROUTE_SLEW_MARGIN`` = 20): on the first full
-pass, one 110 um net from a scan flop's output that this repair had left
-as it was read 382 ps against the 320 ps limit once extracted.
+repaired to 70% of its limit (``ROUTE_SLEW_MARGIN`` = 30). The margin was
+20 up to build hold-3, set from the first full pass, where one 110 um net
+from a scan flop's output that this repair had left as it was read 382 ps
+against the 320 ps limit once extracted. On hold-3, a 104-load net from one
+buffer read 239 ps at FF on global routes and 344 ps extracted: the wire's
+resistance, not the driver, sets that edge, so the ECO's threshold swap
+could not mend it, and 36 load pins failed sign-off's slew limit at FF.
+Across the pins of hold-3 that came out over 280 ps at SS or FF once
+extracted, the least global-route estimate was 227.7 ps, and over 320 ps,
+238.4 ps; a repair to 224 ps takes them all in. ``make slew-margins``
+measures the change again on each build (``scripts/slew_study.tcl``,
+``scripts/slew_margin.py``).
 
 The detailed router runs up to 64 iterations on eight threads and must end
 with no violation. The kit's technology LEF states no antenna rules and the

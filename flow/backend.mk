@@ -32,7 +32,12 @@ export MACRO_CLOCK_LEAD_MIN ?= 60
 # measures the loss again, endpoint by endpoint, in reports/hold_slacks_*.txt (scripts/hold_margin.py).
 export HOLD_MARGIN ?= 5
 export ROUTE_HOLD_MARGIN ?= 10
-export ROUTE_SLEW_MARGIN ?= 20
+# Slew on global-route parasitics is repaired to (100 - ROUTE_SLEW_MARGIN)% of its limit. On build hold-3 the
+# extracted slew of a load pin came out up to 1.9 times its global-route estimate on wire-dominated nets (a
+# 104-load net read 239 ps at FF on global routes and 344 ps extracted, against the 320 ps limit). Every pin over
+# 280 ps after extraction had read at least 227.7 ps on global routes, so the repair aims at 224 ps
+# (scripts/slew_margin.py measures this again on each build: make slew-margins).
+export ROUTE_SLEW_MARGIN ?= 30
 export ECO_SETUP_MARGIN ?= 5
 export ECO_ROUNDS ?= 4
 # hold on extracted parasitics at every corner that the ECO brings up by slower threshold flavours, and the setup slack
