@@ -318,7 +318,7 @@ repaired to 70% of its limit (``ROUTE_SLEW_MARGIN`` = 30). The margin was
 20 up to build hold-3, set from the first full pass, where one 110 um net
 from a scan flop's output that this repair had left as it was read 382 ps
 against the 320 ps limit once extracted. On hold-3, a 104-load net from one
-buffer read 239 ps at FF on global routes and 344 ps extracted: the wire's
+buffer read 240 ps at FF on global routes and 344 ps extracted: the wire's
 resistance, not the driver, sets that edge, so the ECO's threshold swap
 could not mend it, and 36 load pins failed sign-off's slew limit at FF.
 Across the pins of hold-3 that came out over 280 ps at SS or FF once

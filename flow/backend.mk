@@ -32,11 +32,11 @@ export MACRO_CLOCK_LEAD_MIN ?= 60
 # measures the loss again, endpoint by endpoint, in reports/hold_slacks_*.txt (scripts/hold_margin.py).
 export HOLD_MARGIN ?= 5
 export ROUTE_HOLD_MARGIN ?= 10
-# Slew on global-route parasitics is repaired to (100 - ROUTE_SLEW_MARGIN)% of its limit. On build hold-3 the
-# extracted slew of a load pin came out up to 1.9 times its global-route estimate on wire-dominated nets (a
-# 104-load net read 239 ps at FF on global routes and 344 ps extracted, against the 320 ps limit). Every pin over
-# 280 ps after extraction had read at least 227.7 ps on global routes, so the repair aims at 224 ps
-# (scripts/slew_margin.py measures this again on each build: make slew-margins).
+# Slew on global-route parasitics is repaired to (100 - ROUTE_SLEW_MARGIN)% of its limit. On build hold-3
+# (margin 20) a 104-load net from one buffer read 240 ps at FF on global routes and 344 ps extracted, against the
+# 320 ps limit: its wire, not its driver, sets the edge. Every pin over 280 ps after extraction had read at least
+# 227.7 ps on global routes, so the repair aims at 224 ps (runs/hold-3-slew-margins.txt; make slew-margins
+# measures it again on each build).
 export ROUTE_SLEW_MARGIN ?= 30
 export ECO_SETUP_MARGIN ?= 5
 export ECO_ROUNDS ?= 4

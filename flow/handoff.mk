@@ -7,7 +7,8 @@
 export VIEW_INPUTS := Makefile design.json rtl constraints flow scripts \
 	:!flow/handoff.mk :!scripts/commit_views.sh :!scripts/handoff_reports.py :!scripts/area_breakdown.py \
 	:!scripts/stage_checksums.py :!scripts/hold_diagnosis.tcl :!scripts/hold_diagnosis.py :!scripts/hold_margin.py \
-	:!scripts/check_hold_budget.py :!scripts/reset_hold_slacks.tcl
+	:!scripts/check_hold_budget.py :!scripts/reset_hold_slacks.tcl \
+	:!scripts/slew_study.tcl :!scripts/slew_margin.py
 
 # commit of the flow's inputs, for the views' first line
 # The file is rewritten only when the commit changes, and the views depend on it, so a commit that changes an input
@@ -64,3 +65,16 @@ hold-margins: $(PHYSICAL_DIR)/6_final.odb scripts/reset_hold_slacks.tcl scripts/
 	  python3 scripts/hold_margin.py $(HOLD_REPORTS)/reset_slacks_placement.txt \
 	    $(HOLD_REPORTS)/reset_slacks_extracted.txt 60; } > $(HOLD_REPORTS)/hold_margins.txt
 	cat $(HOLD_REPORTS)/hold_margins.txt
+
+# change of slew from the global-route estimate to extraction, for ROUTE_SLEW_MARGIN (doc/backend.rst, Routing)
+.PHONY: slew-margins
+SLEW_STUDY_FLOOR = 120
+slew-margins: THREADS = $(BACKEND_THREADS)
+slew-margins: $(PHYSICAL_DIR)/5_3_eco.odb scripts/slew_study.tcl scripts/slew_margin.py
+	export SLEW_STUDY_FLOOR=$(SLEW_STUDY_FLOOR) SLEW_STUDY_STAGE=global_route \
+	  SLEW_STUDY_FILE=$(HOLD_REPORTS)/slews_global_route.txt; $(call OPENROAD,scripts/slew_study.tcl,slew_study_grt)
+	export SLEW_STUDY_FLOOR=$(SLEW_STUDY_FLOOR) SLEW_STUDY_STAGE=extracted \
+	  SLEW_STUDY_FILE=$(HOLD_REPORTS)/slews_extracted.txt; $(call OPENROAD,scripts/slew_study.tcl,slew_study_extracted)
+	python3 scripts/slew_margin.py $(HOLD_REPORTS)/slews_global_route.txt $(HOLD_REPORTS)/slews_extracted.txt \
+	  320 $(ROUTE_SLEW_MARGIN) > $(HOLD_REPORTS)/slew_margins.txt
+	cat $(HOLD_REPORTS)/slew_margins.txt
