@@ -193,7 +193,7 @@ is a pin along its whole length, from 2.151 to 126.369 um. There are 23
 ``VDD`` and 24 ``VSS`` straps. The M8 straps below them run east to west at
 the same pitch.
 
-We assume that the chip feeds every M9 pin along its whole length, from a
+The block assumes that the chip feeds every M9 pin along its whole length, from a
 power grid on the Pad layer that covers the block. The sign-off feeds the pins
 in the same way, because its configuration (``[power]`` in
 ``signoff/rfc.toml``) gives no sources of its own. The drop inside the block

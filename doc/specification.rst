@@ -64,7 +64,7 @@ Bits      Field
 31        background flag ``f``, set when all four trimap values are 0
 ========  =======================================================
 
-We call the 9-bit colors ``c = (r, g, b)``. A matte of 1.0 is ``p = 8``.
+The 9-bit colors are ``c = (r, g, b)``. A matte of 1.0 is ``p = 8``.
 
 Stripe geometry
 ---------------
@@ -568,7 +568,7 @@ The slot counter gives ``slot_start`` on the first cycle of every slot and
 Accuracy
 --------
 
-We compare the bit-true model with a floating-point guided filter that works
+The bit-true model is compared with a floating-point guided filter that works
 on the same low-resolution pixels, with the same clamped 9x9 windows, the same
 clamped 3x3 averaging of ``a`` and ``b`` and the same clamping of the matte to
 0 to 255. Its ``eps`` is the regularization register, in units of the 9-bit

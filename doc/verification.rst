@@ -198,7 +198,7 @@ Solve exponents
 ~~~~~~~~~~~~~~~
 
 The shared exponents of the solve engine select shifts and leading-one
-detectors that only some windows reach, so we check with the model which
+detectors that only some windows reach, so the model lists which
 values the runs reach (``python3 tests/gen_cases.py --exponents`` prints
 them). Over the 62,356 windows of all runs:
 
@@ -216,7 +216,7 @@ Value     Reached     Lowest in                         Highest in
 ========  ==========  ================================  ===============================
 
 Every value inside each range is reached, except ``h`` from -47 to -45. The
-lowest ``s2`` needs a strong edge in one channel at ``REG_MIN``. We put it in
+lowest ``s2`` needs a strong edge in one channel at ``REG_MIN``. The case puts it in
 green because with an edge in red alone the only large cofactors are
 ``A11`` and ``A22``, which meet zero cross terms and never reach ``D``, so a
 wrong ``s2`` would leave the result unchanged. The largest ``|A_i|`` of all

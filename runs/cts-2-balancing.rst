@@ -28,8 +28,8 @@ then balances the two by their average arrivals:
 In this version of the tool the balancing buffers stand above the gates, not
 below them, but they are shared. Seven of them in a row feed every gate in the
 east half, and one leaf buffer serves up to four gates (clusters of four within
-168 um). We grouped the registers by the gate above them and took each group's
-mean arrival at SS on the tree database, with placement parasitics:
+168 um). The registers were grouped by the gate above them, and each group's
+mean arrival at SS was taken on the tree database, with placement parasitics:
 
 ==================================  =========  ===========  =============
 Branch                              Registers  Mean (ps)    Range (ps)

@@ -10,8 +10,8 @@ chains hold 10,450 scan flops in 16 chains, which gives 10,434 flop-to-flop
 links and 16 links from a ``scan_in`` port. 7,072 of the flop-to-flop links
 cross from one clock leaf to another.
 
-We traced every hold buffer of the three stages to the endpoints it serves
-and timed those endpoints as each stage saw them before its repair. The run
+Every hold buffer of the three stages was traced to the endpoints it serves,
+and those endpoints were timed as each stage saw them before its repair. The run
 used the build of commit c7e334e in ``/var/cache/rfc-c/rfc`` (read only),
 with that build's platform. The checkout's SDCs match that build's stamps.
 

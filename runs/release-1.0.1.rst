@@ -11,8 +11,8 @@ builds of the fixed flow that the release rests on.
 Two builds of 57e9692
 ---------------------
 
-We built 57e9692 twice at ``THREADS=8`` in two clean clones with empty build
-folders, side by side (runs/runs.csv, repeat-1a and repeat-1b). Every stage
+Commit 57e9692 was built twice at ``THREADS=8`` in two clean clones with empty
+build folders, side by side (runs/runs.csv, repeat-1a and repeat-1b). Every stage
 output was compared by ``scripts/stage_checksums.py`` (A is repeat-1a, B is
 repeat-1b)::
 
@@ -40,7 +40,7 @@ global route as the reference for the old flow.
 Diagnosis
 ---------
 
-We repeated the steps of the placement stage from A's database after
+The steps of the placement stage were repeated from A's database after
 ``repair_design`` (3_3_resized.odb), each in a fresh session:
 
 =====================================================  ======  ===============================
