@@ -73,4 +73,4 @@ hold-1a-record,2026-12-24,4000352,sign-off,5.1,0,-1.0,0,0,10316,make signoff SIG
 hold-2,2026-12-24,cf83451,final,7.0,0,-0.3,0,,10319,hold-1a's clone from the tree stage with chain ends from each region: 1093 links across leaves; hold buffers 1186 + 24 + 339 = 1549; SS -34.4 ps after the global-route repair; 0 router violations; ECO 111 cells to SLVT and 3 slower for hold; flow's final hold SS +1.3 TT -0.3 FF -0.3 ps (scan_in[11], no slower driver left)
 hold-2-signoff,2026-12-24,cf83451,sign-off,7.0,0,-7.3,0,0,10319,signoff run into its own folder with hold-2's views copied in: SIGNOFF FAIL (28 passed): hold on scan_in[11] to u_boxsum.u_window.last[68]_reg/SI (SS -7.3; TT -6.1; FF -2.4 ps) in both modes and the record (release 1.0.1's figures); clocks pass (port skew 35.0 ps at SS); goals 7 of 7 (cell area 10319 um2; power 68.78 mW); wire 450560 um
 hold-3,2026-12-24,570e02d,final,6.0,0,2.6,0,,,hold-2's clone from the tree stage with chain ends from the whole core (within 0.5 ps of the mean): 1090 links across leaves; hold buffers 1171 + 23 + 317 = 1511; SS -34.7 ps after the global-route repair; ECO 164 cells to SLVT and 2 slower for hold; flow's final timing SS +6.0 ps, hold SS +7.8 TT +8.9 FF +2.6 ps
-hold-3-signoff,2026-12-24,570e02d,sign-off,,,,,,,signoff run --record with hold-3's views copied in (not committed): slack 45 of 45 (every setup and hold item in both modes at SS TT FF); electrical FAIL: 36 pins over 320 ps slew at FF, worst _097458_/A2 341.5 ps; the run had not ended when the session's work was committed
+hold-3-signoff,2026-12-24,570e02d,sign-off,,,,,,,signoff run --record with hold-3's views copied in (not committed): slack 45 of 45 (every setup and hold item in both modes at SS TT FF); electrical FAIL: 36 pins over 320 ps slew at FF, worst _097458_/A2 341.5 ps (a 104-load net whose wire sets the edge: 240 ps at FF on global routes, runs/hold-3-slew-margins.txt); rebuilt lock size structure bench design placement crossings equiv grid coverage macros mutants lvs parasitics corners gatesim power drc routing ir passed; the run stopped with the session before clocks, goals and record
