@@ -288,11 +288,41 @@ Flow's final timing                    SS setup +6.0 ps; hold SS +7.8,
 =====================================  ==============
 
 ``signoff run signoff/rfc.toml --record`` in the clone with hold-3's views
-copied in (hold-3-signoff; neither views nor record committed) had, when
-this record was written, passed every setup, hold, recovery and removal
-item in both modes at every corner (slack 45 of 45), and failed
-``electrical``: 36 pins over the 320 ps slew limit at FF in both modes,
-the worst ``_097458_/A2`` at 341.5 ps (317.6 ps on hold-2, so this net lay
-at the limit already). The run had not ended; its other checks are not
-recorded here. The flow's ECO slew round, which reads its three corners in
-one session, found no slew miss on this layout.
+copied in (hold-3-signoff; neither views nor record committed) passed every
+setup, hold, recovery and removal item in both modes at every corner (slack
+45 of 45), and failed ``electrical``: 36 pins over the 320 ps slew limit at
+FF in both modes, the worst ``_097458_/A2`` at 341.5 ps (317.6 ps on
+hold-2, so this net lay at the limit already). The other checks that ran
+passed (rebuilt, lock, size, structure, bench, design, placement, crossings,
+equiv, grid, coverage, macros, mutants, lvs, parasitics, corners, gatesim,
+power, drc, routing, ir); the run stopped with the session before clocks,
+goals and record.
+
+The flow saw the miss too: its ECO stage's slew report
+(``reports/eco_slew.txt``) and final electrical report list the same 36
+pins. They are the loads of one net, ``net5643``: a ``BUFx10`` from the
+placement repair drives 104 gate inputs about 15 um away. Its driver's own
+edge is 18 ps at FF; the wire adds about 110 ps of delay and brings the
+loads' edge to 344 ps (at FF the loads' pin capacitance is 40% above SS,
+which is why FF is the worst corner). The slew round gives a driver its
+SLVT twin, which cannot shorten an edge that the wire sets. On global
+routes the same pins read 240 ps, under the repair's target of 256 ps
+(``ROUTE_SLEW_MARGIN`` = 20).
+
+``make slew-margins`` (``scripts/slew_study.tcl``,
+``scripts/slew_margin.py``) compares every load pin's slew on global routes
+with its slew once extracted, worst over the three corners
+(runs/hold-3-slew-margins.txt):
+
+=====================================  ======  ==========================
+Extracted slew at least                Pins    Least global-route slew
+=====================================  ======  ==========================
+250 ps                                 167     176.2 ps
+280 ps                                 102     227.7 ps
+300 ps                                 63      234.6 ps
+320 ps (the limit)                     37      238.4 ps
+=====================================  ======  ==========================
+
+Commit 145f255 sets ``ROUTE_SLEW_MARGIN`` to 30, a repair target of 224 ps
+on global routes, which takes in every pin that came out over 280 ps on
+hold-3.
