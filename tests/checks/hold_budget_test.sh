@@ -2,6 +2,7 @@
 # scripts/check_hold_budget.py on planted breakdown summaries: within budget, over each budget, incomplete, unparsed
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+source tests/checks/expect.sh
 
 check=scripts/check_hold_budget.py
 work=build/checks/hold_budget_test
@@ -11,18 +12,7 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # expect STATUS WORDS NAME FILE: the check exits with STATUS and prints WORDS
-expect() {
-  local want=$1 words=$2 name=$3 output status
-  output=$(python3 "$check" "$4" 2>&1)
-  status=$?
-  if [[ $status == "$want" ]] && grep -qF -- "$words" <<< "$output"; then
-    echo "ok: $name"
-  else
-    echo "FAILED: $name (exit $status, expected $want and \"$words\")"
-    sed 's/^/  /' <<< "$output"
-    failures=$((failures + 1))
-  fi
-}
+expect() { expect_run "$1" "$2" "$3" python3 "$check" "$4"; }
 
 # summary TOTAL FUNC SHIFT ROUTE AREA: the tail of an area_breakdown.py output
 summary() {

@@ -2,6 +2,7 @@
 # scripts/reset_xcheck.sh on the synthesized netlist and on planted copies of it
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+source tests/checks/expect.sh
 
 check=scripts/reset_xcheck.sh
 netlist=${SYNTH_NETLIST:-build/rfc/1_synth.v}
@@ -16,18 +17,7 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # expect STATUS WORDS NAME NETLIST: the check exits with STATUS and prints WORDS
-expect() {
-  local want=$1 words=$2 name=$3 output status
-  output=$("$check" "$4" "$work/$name" 2>&1)
-  status=$?
-  if [[ $status == "$want" ]] && grep -qF -- "$words" <<< "$output"; then
-    echo "ok: $name"
-  else
-    echo "FAILED: $name (exit $status, expected $want and \"$words\")"
-    sed 's/^/  /' <<< "$output"
-    failures=$((failures + 1))
-  fi
-}
+expect() { expect_run "$1" "$2" "$3" "$check" "$4" "$work/$3"; }
 
 # The guide_ready flop loads its own output instead of its reset logic, so it
 # keeps the unknown value it starts with.

@@ -2,6 +2,7 @@
 # scripts/slew_margin.py on planted slew reports: a good pair, an unread line, no header, no pin, two floors
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+source tests/checks/expect.sh
 
 script=scripts/slew_margin.py
 work=build/checks/slew_margin_test
@@ -11,18 +12,7 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # expect STATUS WORDS NAME ROUTED EXTRACTED: the script exits with STATUS and prints WORDS
-expect() {
-  local want=$1 words=$2 name=$3 output status
-  output=$(python3 "$script" "$4" "$5" 320 30 2>&1)
-  status=$?
-  if [[ $status == "$want" ]] && grep -qF -- "$words" <<< "$output"; then
-    echo "ok: $name"
-  else
-    echo "FAILED: $name (exit $status, expected $want and \"$words\")"
-    sed 's/^/  /' <<< "$output"
-    failures=$((failures + 1))
-  fi
-}
+expect() { expect_run "$1" "$2" "$3" python3 "$script" "$4" "$5" 320 30; }
 
 # report FLOOR PIN:SLEW...: a report_check_types -max_slew -violators listing
 report() {

@@ -2,6 +2,7 @@
 # scripts/slvt_share.py on the synthesized netlist and on planted netlists
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+source tests/checks/expect.sh
 
 check=scripts/slvt_share.py
 netlist=${SYNTH_NETLIST:-build/rfc/1_synth.v}
@@ -12,18 +13,7 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # expect STATUS WORDS NAME NETLIST: the check exits with STATUS and prints WORDS
-expect() {
-  local want=$1 words=$2 name=$3 output status
-  output=$(python3 "$check" "$4" 2>&1)
-  status=$?
-  if [[ $status == "$want" ]] && grep -qF -- "$words" <<< "$output"; then
-    echo "ok: $name"
-  else
-    echo "FAILED: $name (exit $status, expected $want and \"$words\")"
-    sed 's/^/  /' <<< "$output"
-    failures=$((failures + 1))
-  fi
-}
+expect() { expect_run "$1" "$2" "$3" python3 "$check" "$4"; }
 
 # cells NUMBER CELL: that many instances of CELL
 cells() {

@@ -2,6 +2,7 @@
 # scripts/check_withdrawn.sh on planted views
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+source tests/checks/expect.sh
 
 check=scripts/check_withdrawn.sh
 views=tests/checks/withdrawn
@@ -11,17 +12,9 @@ failures=0
 
 # expect STATUS WORDS NAME VIEW...: the check exits with STATUS and prints WORDS
 expect() {
-  local want=$1 words=$2 name=$3 output status
+  local want=$1 words=$2 name=$3
   shift 3
-  output=$("$check" "$@" 2>&1)
-  status=$?
-  if [[ $status == "$want" ]] && grep -qF -- "$words" <<< "$output"; then
-    echo "ok: $name"
-  else
-    echo "FAILED: $name (exit $status, expected $want and \"$words\")"
-    sed 's/^/  /' <<< "$output"
-    failures=$((failures + 1))
-  fi
+  expect_run "$want" "$words" "$name" "$check" "$@"
 }
 
 # planted views
