@@ -100,7 +100,7 @@ names the testbench run (``+test=NAME``), unit bench or flow run that covers it.
        measured FF/SS ratio, so that at least 60 ps remain at FF, and hold
        buffers at the macro inputs are budgeted.
      - Sign-off hold at FF; ``make final-clock-report``, which fails under
-       60 ps at FF (67.8 ps in release 1.0.1)
+       60 ps at FF (62.5 ps in release 1.1, 67.8 ps in release 1.0.1)
    * - S1
      - The last rows of a stripe had no way out when no next stripe follows,
        and a new stripe starting part-way through the padding passes broke the

@@ -326,3 +326,35 @@ Extracted slew at least                Pins    Least global-route slew
 Commit 145f255 sets ``ROUTE_SLEW_MARGIN`` to 30, a repair target of 224 ps
 on global routes, which takes in every pin that came out over 280 ps on
 hold-3.
+
+hold-4: the release build
+-------------------------
+
+A clean clone at 145f255 (flow inputs of a74f719) built every stage with
+``ROUTE_SLEW_MARGIN`` = 30; runs/release-1.1.rst has its stages and runs.
+It repeated hold-3 up to global route, where the slew repair put 74 buffers
+on 37 nets (24 on 13 in hold-3), and after extraction no load pin came out
+over 280 ps (runs/hold-4-slew-margins.txt). Its sign-off passed every check
+(hold-4-record, then release-1.1 with ``--release``):
+
+=====================================  ==============  ==============
+Figure                                 hold-3          hold-4
+=====================================  ==============  ==============
+Hold buffers: functional, shift,       1,171, 23,      1,171, 23,
+global route                           317 (1,511)     318 (1,512)
+Slew buffers on global routes          24              74
+SS setup after global-route repair     -34.7 ps        -34.9 ps
+ECO swaps to SLVT, slower for hold     164, 2          164, 8
+Sign-off worst slew (FF)               341.5 ps        267.0 ps
+                                       (fail)          (273.4 at SS)
+Sign-off setup at SS                   (passed)        +5.1 ps
+Sign-off hold, worst corner            (passed)        FF +0.3 ps
+Power at TT, final logic area          not recorded    68.81 mW,
+                                                       10,320.1 um2
+=====================================  ==============  ==============
+
+Of the four builds of the new flow, three missed one sign-off item each,
+and each miss had its own cause: hold-1a the port skew of chain ends on the
+extreme leaves, hold-2 one chain's head on a late region, hold-3 one net
+whose extracted slew the global-route estimate understated by 100 ps.
+hold-4 is release 1.1.
