@@ -45,7 +45,10 @@ own check passing (hold-4-record). Its views and record were committed
 which ran the project's own checks and the sign-off with the release bars,
 and ended SIGNOFF PASS, 30 checks passed (runs/runs.csv, release-1.1;
 runs/release-1.1.rst). Its rebuilt check compared the committed views with
-the ones that build had just made.
+the ones that build had just made. A second clean clone, of 56dfad4 (the
+same flow inputs), built every stage again (hold-4b) and matched hold-4 at
+all 22 stage files, from the netlist to the GDS and the views (``make
+stage-checksums``; runs/release-1.1.rst).
 
 Hand-off
 --------
@@ -139,8 +142,6 @@ These remain, each with its best figure and cause:
 * The shift stage's margin (``SHIFT_HOLD_MARGIN``, 20 ps) is above the
   4.8 ps that the reset paths lost from placement estimate to extraction on
   hold-4; it was kept, at the cost of a few of the stage's 23 buffers.
-* The release rests on one clean build; release 1.0.1's second build, which
-  showed every stage repeating, was not repeated for this release.
 * Two mutation survivors in the box-sum (``tail_closes`` and
   ``front_work_next``) are argued equivalent in the verification notes. No
   tool has proved them, and no test at a unit or at the ports can tell them

@@ -1,12 +1,12 @@
 Release 1.1: the build, its record and its release run
 ======================================================
 
-Release 1.1 is commit 3d393b1. It rests on one build, hold-4, of the flow
+Release 1.1 is commit 3d393b1. It was signed off on one build, hold-4, of the flow
 whose inputs last changed at a74f719 (``ROUTE_SLEW_MARGIN`` 30; the other
 changes of the hold-buffer recovery are in runs/hold-recovery.rst). The
 figures against release 1.0.1 are in the release note (``doc/release.rst``,
-Figures) and the README; this record has the build's own figures and the
-runs.
+Figures) and the README; this record has the build's own figures, the
+runs, and a second build that matched it stage by stage.
 
 The build
 ---------
@@ -101,10 +101,40 @@ in both modes); removal of ``core_rst_n`` in shift at FF +21.3 ps; port skew
 23.4 ps at SS; clock slew 31.0 ps; signal slew 273.4 ps at SS; power
 68.81 mW at TT; static drop 0.55% on VDD and 0.52% on VSS.
 
-Not done
---------
+A second build
+--------------
 
-Release 1.0.1 built twice and compared every stage file; this release was
-built once. The flow's stage inputs up to global route are those of hold-3,
-whose figures this build repeated there, but no second build of a74f719
-was compared stage by stage.
+A second clean clone, of 56dfad4 (the release with its documents; the same
+flow inputs), built every stage into an empty build folder at ``THREADS=8``
+(hold-4b), beside a CI rehearsal for its first 22 minutes. ``make
+stage-checksums COMPARE_WITH=...`` compared it with hold-4 (A is hold-4b, B
+is hold-4)::
+
+    stage file           A                                B                                result
+    1_synth.v            ade6d49d4e6f170f4ec200636f660821 ade6d49d4e6f170f4ec200636f660821 equal
+    2_1_floorplan.odb    4fa07fd592e49580d2e367b785ab6242 4fa07fd592e49580d2e367b785ab6242 equal
+    2_floorplan.odb      7884f346673c839254ed0f9dd9e25961 7884f346673c839254ed0f9dd9e25961 equal
+    3_1_scan.odb         fba5fbcd7b06f6e05c4ddb87525bcff0 fba5fbcd7b06f6e05c4ddb87525bcff0 equal
+    3_2_global.odb       0704efbc0e3a2a03e2fbecce2030a43f 0704efbc0e3a2a03e2fbecce2030a43f equal
+    3_place.odb          df49bdbfbd2334266301b33149c1b485 df49bdbfbd2334266301b33149c1b485 equal
+    3_4_scan.odb         18505bf84b9d05d639a752ba5475634b 18505bf84b9d05d639a752ba5475634b equal
+    4_1_tree.odb         ea078964bb96c43414a504b19f49bcd5 ea078964bb96c43414a504b19f49bcd5 equal
+    4_2_func.odb         2ed319206e1247c6d81b9f7e620055b8 2ed319206e1247c6d81b9f7e620055b8 equal
+    4_cts.odb            68a2a8cd283204b76c5bf4c189fa7924 68a2a8cd283204b76c5bf4c189fa7924 equal
+    5_1_grt.odb          0f779b53dc6ce1897b8341ce0e36c214 0f779b53dc6ce1897b8341ce0e36c214 equal
+    5_route.odb          f58f70830772a23e513c04f7231a4f73 f58f70830772a23e513c04f7231a4f73 equal
+    5_3_eco.odb          28f88607633398c4e09abc3ee499c0e3 28f88607633398c4e09abc3ee499c0e3 equal
+    6_final.odb          b7a6d9734b9b3af8776da8b1aeb12ce8 b7a6d9734b9b3af8776da8b1aeb12ce8 equal
+    6_final.v            3b7bb1ae33d3434eec54e0a832dba92c 3b7bb1ae33d3434eec54e0a832dba92c equal
+    6_final.spef         45b98a52c4b09c11c3dbf9a2ac850e08 45b98a52c4b09c11c3dbf9a2ac850e08 equal
+    6_final.def          e000cbcecdbea0f08d26954deb8335a5 e000cbcecdbea0f08d26954deb8335a5 equal
+    6_final.gds          4917099d2fba1c9187de4845234b5083 4917099d2fba1c9187de4845234b5083 equal
+    views/rfc_SS.lib     469e3cb9c62326f7cde1b859a5314452 469e3cb9c62326f7cde1b859a5314452 equal
+    views/rfc_TT.lib     a2087bfcdf41d463a2f5edebabf5d045 a2087bfcdf41d463a2f5edebabf5d045 equal
+    views/rfc_FF.lib     abda2a1cc73ce89bdf065cd6bbe86484 abda2a1cc73ce89bdf065cd6bbe86484 equal
+    views/rfc.lef        70f1e20416d3a4dd075e4de0ea1b58fd 70f1e20416d3a4dd075e4de0ea1b58fd equal
+    PASS: 22 of 22 stage files equal
+
+The committed views of release 1.1 are therefore what a clean build of the
+release commit gives, byte for byte. The second build ran no sign-off of its
+own.

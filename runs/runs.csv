@@ -77,3 +77,4 @@ hold-3-signoff,2026-12-24,570e02d,sign-off,,,,,,,signoff run --record with hold-
 hold-4,2026-12-24,145f255,final,5.1,0,2.2,0,,10320,clean clone with an empty build folder at THREADS=8 (flow inputs of a74f719; ROUTE_SLEW_MARGIN 30): same as hold-3 up to global route; the slew repair there put 74 buffers on 37 nets (24 on 13 in hold-3); SS -34.9 ps (TNS -1329) and FF hold +5.2 ps after the global-route repair; 0 router violations in 40.3 min (28.1 GB peak); wire 450588 um; extracted before the ECO SS -17.0 ps and hold SS -6.7/TT -3.7/FF -6.6 ps; ECO 164 cells to SLVT and 8 slower for hold; flow's final SS +5.1 ps, hold SS +6.8 TT +9.3 FF +2.2 ps; no slew miss; hold buffers 1171 + 23 + 318 = 1512; make slew-margins: worst extracted slew under 280 ps (runs/hold-4-slew-margins.txt)
 hold-4-record,2026-12-24,a05fa9a,sign-off,5.1,0,0.3,0,0,10320,make signoff SIGNOFF_ARGS=--record in hold-4's clone: every own check passes (hold budget 1512 buffers, 10320.1 um2; SRAM lead at FF 62.5 ps); SIGNOFF PASS (29 passed; goals 7 of 7; power 68.81 mW; port skew 23.4 ps; worst slew 273.4 ps); hold FF +0.3 ps on scan_in[1] to u_boxsum.u_column.sums[44]_reg/SI; views and record committed (3d393b1)
 release-1.1,2026-12-24,3d393b1,sign-off,5.1,0,0.3,0,0,10320,hold-4's clone brought to 3d393b1 (views and record only): make signoff SIGNOFF_ARGS=--release found every stage up to date; every own check passes; SIGNOFF PASS with the release bars (30 passed; lock, rebuilt 4 of 4, goals 7 of 7, record 24 of 24); runs/handoff-excerpts.txt and the routed picture from this run and build
+hold-4b,2026-12-24,56dfad4,final,,,,0,,10320,second clean clone with an empty build folder at THREADS=8 (flow inputs of a74f719), beside a CI rehearsal for its first 22 min: make views to every stage; make stage-checksums against hold-4: 22 of 22 stage files equal (1_synth.v to 6_final.gds and the four views); no sign-off run of its own

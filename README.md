@@ -36,7 +36,9 @@ SIGNOFF PASS), and the same build, brought to 3d393b1, ran `make signoff
 SIGNOFF_ARGS=--release`: every own check passed and the sign-off ended
 **SIGNOFF PASS** with the release bars, 30 checks passed, its rebuilt check
 comparing the committed views with its own (run release-1.1 in
-runs/runs.csv; runs/release-1.1.rst). The figures below come from that run
+runs/runs.csv; runs/release-1.1.rst). A second clean build of the release
+commit (hold-4b) gave the same file at all 22 stages, from the netlist to
+the GDS and the views. The figures below come from that run
 unless another is named. Four builds led there (runs/hold-recovery.rst):
 hold-1a failed port skew, hold-2 one `scan_in` hold path, hold-3 slew at FF
 on one wire-dominated net; hold-4 is the release.
@@ -133,7 +135,9 @@ Closed:
   `check-withdrawn`, `place-check`, `final-check`, `final-clock-report`,
   `scan-shift`, `hold-budget`, `unit`, `check-tests`) and SIGNOFF PASS;
   committed views held to the rebuilt ones by the sign-off; hand-off report
-  excerpts, integration notes and the routed picture from that build.
+  excerpts, integration notes and the routed picture from that build. A
+  second clean build of the release commit (hold-4b) matched it at all 22
+  stage files, netlist to GDS and views (`make stage-checksums`).
 - Hold-buffer recovery: 1,512 hold buffers against 20,489 in release 1.0.1,
   final logic 10,320.1 um2 against 11,690.6 um2, power 68.81 mW against
   69.25 mW (runs/hold-diagnosis.rst, runs/hold-recovery.rst,
@@ -172,8 +176,6 @@ Open (nothing is on `signoff/pending`):
   `ROUTE_HOLD_MARGIN` of 10 ps covers the measured loss of all but 0.1% of
   the endpoints (up to 12.9 ps on hold-4); the ECO's hold round takes the
   rest.
-- The release rests on one clean build; the second build that release
-  1.0.1 used to show repeatability at every stage was not repeated for 1.1.
 
 ## Using it
 
