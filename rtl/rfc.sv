@@ -73,6 +73,7 @@ module rfc
 
   // Reducer
   logic        reducer_stripe_active;
+  logic        start_open;
   logic        stripe_start_accepted;
   logic        pixel_valid;
   logic [31:0] pixel_data;
@@ -220,7 +221,7 @@ module rfc
     .test_enable           (scan_en),
     .request_sync          (request_sync),
     .held_settings         (held_settings),
-    .stripe_active         (core_busy),
+    .stripe_active         (core_busy | start_open),
     .acknowledge           (acknowledge),
     .needs_settings        (needs_settings),
     .settings              (settings),
@@ -228,10 +229,11 @@ module rfc
     .settings_valid        (settings_valid)
   );
 
-  // A start of stripe waits while an update is written or on its way to the
-  // core. update_waiting stays high from the first write until the last
-  // transfer of a group of writes is done, so a stripe never starts between
-  // two transfers with part of an update.
+  // The guide port accepts a start-of-stripe word only in a cycle after one
+  // with start_allowed high, since its ready is a register. A start waits
+  // while an update is written or on its way to the core: update_waiting
+  // stays high from the first write of a group until the core has taken the
+  // one transfer that carries the group.
   assign start_allowed = settings_valid & settings.enable & !request_sync & !update_waiting_sync;
 
   // Windows in the solve engine
@@ -249,9 +251,11 @@ module rfc
 
   // Busy leaves a register, so the synchronizer never sees a glitch of the OR.
   // The settings take reads the registered copy too, because the busy flags
-  // come from units across the whole block. A take one cycle late is safe: a
-  // stripe that starts in the same cycle as a request arrives was already held
-  // back by update_waiting, which rises at least a fabric cycle before it.
+  // come from units across the whole block, and with it the reducer's
+  // start_open, which is high from the edge at which the guide port accepts a
+  // start word, and in every cycle in which it may accept one. A take and an
+  // accepted start word therefore never meet: the stripe keeps the copy that
+  // the core held when its first word was accepted.
   always_ff @(posedge core_clk) begin
     core_busy <= stripe_active;
   end
@@ -267,6 +271,7 @@ module rfc
     .start_allowed         (start_allowed),
     .stripe_start_accepted (stripe_start_accepted),
     .stripe_active         (reducer_stripe_active),
+    .start_open            (start_open),
     .pixel_valid           (pixel_valid),
     .pixel_data            (pixel_data),
     .pixel_first           (pixel_first),

@@ -3,7 +3,9 @@
 // a register that is refilled as soon as its fourth pixel has left the input
 // register. The pipeline stalls as a whole when the output skid entry is full.
 // We raise compose_ready only when the next pixel will have its set and the
-// pipeline will move, so the input register needs no skid entry.
+// pipeline will move, so the input register needs no skid entry. The set's view
+// replaces the blend's operands at the clamp stage, so the blend itself is the
+// same for every view.
 module rfc_compositor (
   input  logic                      clk,
   input  logic                      rst,
@@ -150,6 +152,7 @@ module rfc_compositor (
   rfc_pkg::color_t    pixel_1;
   rfc_pkg::color_t    background_1;
   logic [8:0]         blur_1;
+  logic [1:0]         view_1;
 
   always_ff @(posedge pipeline_clk) begin
     product_r <= quad_set.coefficients.a_r * $signed({16'd0, pixel_0.r});
@@ -159,6 +162,7 @@ module rfc_compositor (
     pixel_1 <= pixel_0;
     background_1 <= quad_set.background;
     blur_1 <= quad_set.blur;
+    view_1 <= quad_set.view;
   end
 
   // Matte sum
@@ -166,22 +170,28 @@ module rfc_compositor (
   rfc_pkg::color_t    pixel_2;
   rfc_pkg::color_t    background_2;
   logic [8:0]         blur_2;
+  logic [1:0]         view_2;
 
   always_ff @(posedge pipeline_clk) begin
     matte_sum <= 26'(product_r) + 26'(product_g) + 26'(product_b) + (26'(offset_1) <<< 8) + 26'sd128;
     pixel_2 <= pixel_1;
     background_2 <= background_1;
     blur_2 <= blur_1;
+    view_2 <= view_1;
   end
 
   // Clamp to 0 .. 256
   logic [7:0]      unused_matte_bits;
   logic [8:0]      alpha;
+  logic [7:0]      matte;
   logic [8:0]      keep;
   logic [7:0]      matte_3;
   rfc_pkg::color_t pixel_3;
   rfc_pkg::color_t background_3;
   logic [8:0]      blur_3;
+  logic [8:0]      keep_operand;
+  logic [8:0]      blur_operand;
+  rfc_pkg::color_t background_operand;
 
   assign unused_matte_bits = matte_sum[7:0];
 
@@ -194,12 +204,38 @@ module rfc_compositor (
     end
   end
 
+  assign matte = alpha[8] ? 8'd255 : alpha[7:0];
+
+  // View operands. A weight of 0 returns the pixel, and a weight of 65,536
+  // (keep 256, blur 256) returns the background operand exactly.
+  always_comb begin
+    keep_operand = 9'd256 - alpha;
+    blur_operand = blur_2;
+    background_operand = background_2;
+    case (view_2)
+      rfc_pkg::VIEW_PIXEL: begin
+        keep_operand = 9'd0;
+      end
+      rfc_pkg::VIEW_BACKGROUND: begin
+        keep_operand = 9'd256;
+        blur_operand = 9'd256;
+      end
+      rfc_pkg::VIEW_MATTE: begin
+        keep_operand = 9'd256;
+        blur_operand = 9'd256;
+        background_operand = {matte, matte, matte};
+      end
+      default: begin
+      end
+    endcase
+  end
+
   always_ff @(posedge pipeline_clk) begin
-    keep <= 9'd256 - alpha;
-    matte_3 <= alpha[8] ? 8'd255 : alpha[7:0];
+    keep <= keep_operand;
+    matte_3 <= matte;
     pixel_3 <= pixel_2;
-    background_3 <= background_2;
-    blur_3 <= blur_2;
+    background_3 <= background_operand;
+    blur_3 <= blur_operand;
   end
 
   // Blend weight and color differences
@@ -291,17 +327,22 @@ module rfc_compositor (
 
   // Ready for the next cycle if the pipeline will move and the sets present
   // cover the pixel in the input register and the one that may come now.
+  // The core reset clears the port's ready at once: rst is asserted
+  // asynchronously by the reset synchronizer, so no word is accepted at a
+  // core_clk edge while the block is in reset.
   logic input_may_hold;
   logic set_ready_next;
+  logic ready;
 
+  assign compose_ready = ready && !rst;
   assign input_may_hold = advance ? compose_ready : input_valid;
   assign set_ready_next = (fifo_count_next != 5'd0) || (remaining_next > 3'(input_may_hold));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      compose_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      compose_ready <= !skid_valid_next && set_ready_next;
+      ready <= !skid_valid_next && set_ready_next;
     end
   end
 

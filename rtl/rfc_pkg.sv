@@ -52,6 +52,7 @@ package rfc_pkg;
 
   // One averaged set, used for the four pixels of a quad
   typedef struct packed {
+    logic [1:0]    view;
     coefficients_t coefficients;
     color_t        background;
     logic [8:0]    blur;
@@ -59,6 +60,7 @@ package rfc_pkg;
 
   // Settings as taken by the core
   typedef struct packed {
+    logic [1:0]  view;
     logic        enable;
     logic [8:0]  width_low;
     logic [10:0] height_low;
@@ -75,6 +77,12 @@ package rfc_pkg;
   localparam logic [11:0] HEIGHT_MAX = 12'd4094;
   localparam logic [15:0] REGULARIZATION_MIN = 16'd64;
   localparam logic [8:0]  BLUR_MAX = 9'd256;
+
+  // Result views
+  localparam logic [1:0] VIEW_COMPOSITE = 2'd0;
+  localparam logic [1:0] VIEW_PIXEL = 2'd1;
+  localparam logic [1:0] VIEW_BACKGROUND = 2'd2;
+  localparam logic [1:0] VIEW_MATTE = 2'd3;
 
   function automatic int slot_cycles(int multipliers);
     return (multipliers == 5) ? 9 : 8;

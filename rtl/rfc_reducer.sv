@@ -19,6 +19,7 @@ module rfc_reducer (
   input  logic                      start_allowed,
   output logic                      stripe_start_accepted,
   output logic                      stripe_active,
+  output logic                      start_open,
   output logic                      pixel_valid,
   output logic [31:0]               pixel_data,
   output logic                      pixel_first,
@@ -42,6 +43,8 @@ module rfc_reducer (
   logic        port_last_column;
   logic        port_last;
   logic        port_hold;
+  logic        port_start;
+  logic        committed;
   logic [8:0]  port_x;
   logic [11:0] port_y;
 
@@ -109,7 +112,11 @@ module rfc_reducer (
   // A start word is not taken at the port while the block may not start a
   // stripe, so it waits outside with guide_ready low. The port counts the
   // stripe's words on its own because the buffer runs up to two words ahead.
+  // A start word that the port has accepted commits its stripe: it starts
+  // when it reaches the head of the buffer, whatever start_allowed does
+  // meanwhile, and the stripe counts as active from the accepting edge.
   assign port_accept = guide_valid && guide_ready;
+  assign port_start = port_accept && port_expect_start && guide_data[31];
   assign port_last_column = port_x == {last_pair, 1'b1};
   assign port_last = port_last_column && port_y == {last_row, 1'b1};
 
@@ -131,8 +138,10 @@ module rfc_reducer (
       port_expect_start <= 1'b1;
       port_x <= '0;
       port_y <= '0;
+      committed <= 1'b0;
     end else begin
       port_expect_start <= port_expect_next;
+      committed <= port_start || (committed && !start_take);
       if (port_accept && port_expect_start) begin
         port_x <= 9'd1;
         port_y <= '0;
@@ -145,10 +154,11 @@ module rfc_reducer (
     end
   end
 
-  // A word without the start bit outside a stripe is taken and dropped. The
+  // A word without the start bit outside a stripe is taken and dropped. A
+  // start word at the head was accepted by the port, so its stripe starts. The
   // odd pixel of an even row waits until the prefetch has read the word it
   // will overwrite.
-  assign start_take = !active && head_valid && !took && head[26] && start_allowed;
+  assign start_take = !active && head_valid && !took && head[26] && committed;
   assign drop = !active && head_valid && !took && !head[26];
   assign pixel_take = active && head_valid && !took
                       && (!second || odd_row || !rows_ahead || fetch_x > pair_x);
@@ -197,7 +207,13 @@ module rfc_reducer (
     end
   end
 
-  assign stripe_active = active;
+  assign stripe_active = active || committed;
+
+  // The settings take waits while the port may accept a start word in this
+  // cycle or a start word is committed. Both terms come from registers, and
+  // they cover the edge at which the port accepts, which the registered busy
+  // of the top level sees only a cycle later.
+  assign start_open = committed || (guide_ready && port_expect_start);
 
   // Pair sums and the finished pixel
   assign pair_r = {1'b0, left[23:16]} + {1'b0, head[23:16]};

@@ -2,8 +2,9 @@
 // handshake. A read is registered in its address phase from the value that the
 // register will hold at the end of that cycle, so a write in its data phase is
 // forwarded to a read of the same register. A settings write sets pending, and
-// the five values are then copied into a held set that is offered to the core
-// with a request, which stays up until the core's acknowledge comes back.
+// once the writes of its group have completed the six values are copied into a
+// held set that is offered to the core with a request, which stays up until
+// the core's acknowledge comes back.
 module rfc_registers
   import rfc_pkg::*;
 (
@@ -30,7 +31,7 @@ module rfc_registers
   input  logic        core_busy_sync
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5246_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5246_4302;
 
   // Word offsets
   localparam logic [9:0] ID_WORD = 10'd0;
@@ -40,6 +41,7 @@ module rfc_registers
   localparam logic [9:0] HEIGHT_WORD = 10'd4;
   localparam logic [9:0] REGULARIZATION_WORD = 10'd5;
   localparam logic [9:0] BLUR_WORD = 10'd6;
+  localparam logic [9:0] VIEW_WORD = 10'd7;
 
   // Reset values
   localparam logic        ENABLE_RESET = 1'b1;
@@ -47,6 +49,7 @@ module rfc_registers
   localparam logic [10:0] HEIGHT_LOW_RESET = 11'd256;
   localparam logic [15:0] REGULARIZATION_RESET = 16'd2601;
   localparam logic [8:0]  BLUR_RESET = 9'd256;
+  localparam logic [1:0]  VIEW_RESET = VIEW_COMPOSITE;
 
   // Writable registers, one select bit each
   typedef enum int {
@@ -55,6 +58,7 @@ module rfc_registers
     SELECT_HEIGHT,
     SELECT_REGULARIZATION,
     SELECT_BLUR,
+    SELECT_VIEW,
     SELECT_COUNT
   } select_t;
 
@@ -110,6 +114,7 @@ module rfc_registers
   logic [10:0] height_low;
   logic [15:0] regularization;
   logic [8:0]  blur;
+  logic [1:0]  view;
   logic        pending;
 
   logic        transfer;
@@ -124,8 +129,10 @@ module rfc_registers
   logic [10:0] height_low_next;
   logic [15:0] regularization_next;
   logic [8:0]  blur_next;
+  logic [1:0]  view_next;
   logic        pending_next;
   logic        raise;
+  logic [2:0]  settle;
   logic [31:0] read_value;
 
   // Address phase decode
@@ -148,6 +155,7 @@ module rfc_registers
       HEIGHT_WORD: select[SELECT_HEIGHT] = 1'b1;
       REGULARIZATION_WORD: select[SELECT_REGULARIZATION] = 1'b1;
       BLUR_WORD: select[SELECT_BLUR] = 1'b1;
+      VIEW_WORD: select[SELECT_VIEW] = 1'b1;
       default: select = '0;
     endcase
   end
@@ -171,6 +179,7 @@ module rfc_registers
     height_low_next = height_low;
     regularization_next = regularization;
     blur_next = blur;
+    view_next = view;
     if (write_select[SELECT_CONTROL]) begin
       enable_next = write_lanes[0] ? hwdata[0] : enable;
     end
@@ -186,6 +195,9 @@ module rfc_registers
     if (write_select[SELECT_BLUR]) begin
       blur_next = limit_blur(merge({23'd0, blur}, hwdata, write_lanes));
     end
+    if (write_select[SELECT_VIEW]) begin
+      view_next = write_lanes[0] ? hwdata[1:0] : view;
+    end
   end
 
   always_ff @(posedge fabric_clk) begin
@@ -195,17 +207,38 @@ module rfc_registers
       height_low <= HEIGHT_LOW_RESET;
       regularization <= REGULARIZATION_RESET;
       blur <= BLUR_RESET;
+      view <= VIEW_RESET;
     end else begin
       enable <= enable_next;
       width_low <= width_low_next;
       height_low <= height_low_next;
       regularization <= regularization_next;
       blur <= blur_next;
+      view <= view_next;
     end
   end
 
   // Settings handshake
-  assign raise = fabric_rst_n & (pending | core_needs_settings_sync) & !request & !acknowledge_sync;
+  // A transfer starts only in a cycle in which no write completes, so writes in
+  // back-to-back bus cycles form one group and one transfer carries it. The
+  // held set changes only when a transfer starts, which needs the previous
+  // request down and its acknowledge back low. A fabric reset drops the request
+  // at once, and the core may still take it: the take comes at most three
+  // core_clk cycles after the drop and its copy one cycle later. No transfer
+  // therefore starts in the seven cycles after the reset's release, so the held
+  // set stays stable for eight fabric_clk cycles after the drop, and the core's
+  // acknowledge and needs_settings have crossed back by then at the rated
+  // clocks. Both bounds hold while fabric_clk is not faster than core_clk.
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      settle <= 3'd7;
+    end else if (settle != 3'd0) begin
+      settle <= settle - 3'd1;
+    end
+  end
+
+  assign raise = fabric_rst_n & (settle == 3'd0) & !(|write_select) & (pending | core_needs_settings_sync)
+                 & !request & !acknowledge_sync;
   assign pending_next = (|write_select) | (pending & !raise);
 
   always_ff @(posedge fabric_clk) begin
@@ -228,6 +261,7 @@ module rfc_registers
       held_settings.height_low <= height_low;
       held_settings.regularization <= regularization;
       held_settings.blur <= blur;
+      held_settings.view <= view;
     end
   end
 
@@ -241,6 +275,7 @@ module rfc_registers
       HEIGHT_WORD: read_value = {20'd0, height_low_next, 1'b0};
       REGULARIZATION_WORD: read_value = {16'd0, regularization_next};
       BLUR_WORD: read_value = {23'd0, blur_next};
+      VIEW_WORD: read_value = {30'd0, view_next};
       default: read_value = '0;
     endcase
   end

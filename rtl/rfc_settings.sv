@@ -1,7 +1,7 @@
 // Core side of the settings handshake. The held set is taken when the
-// synchronized request is up, no stripe is active and the previous request has
-// been acknowledged and dropped. The copy sits behind a clock gate that opens
-// for the take only. The scaled regularization is formed from the new copy in
+// synchronized request is up, no stripe is active or committed at the guide
+// port and the previous request has been acknowledged and dropped. The copy
+// sits behind a clock gate that opens for the take only. The scaled regularization is formed from the new copy in
 // the four cycles after the take, one multiplication by 9 a cycle, behind a
 // second gate.
 module rfc_settings
@@ -40,13 +40,17 @@ module rfc_settings
     end
   end
 
-  assign settings_valid = !needs_settings;
+  // A stripe may start once the core holds a copy, and not in the cycle in
+  // which a new copy loads.
+  assign settings_valid = !needs_settings & !take_q;
 
   // The copy loads one cycle after the take, so the gate's enable comes
   // straight from a register. Its clock arrives well before the flops' clock,
   // and the take's own logic would not fit in what is left of the cycle. The
-  // held set is still stable then, since the request only drops after the
-  // acknowledge has crossed to the fabric and back.
+  // held set is still stable then: the register block changes it only while
+  // no request is up and its acknowledge is low, and after a fabric reset,
+  // which drops the request at once, only after eight fabric_clk cycles, by
+  // which time a take that the dropped request started has loaded its copy.
   always_ff @(posedge clk) begin
     if (rst) begin
       take_q <= 1'b0;

@@ -293,6 +293,7 @@ module rfc_upsampler (
   assign set_data.coefficients = averages;
   assign set_data.background = color_previous;
   assign set_data.blur = settings.blur;
+  assign set_data.view = settings.view;
 
   logic [36:0] unused_settings;
   logic        unused_last_row;

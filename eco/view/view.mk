@@ -3,7 +3,7 @@
 VIEW_DIR := $(BUILD)/view
 VIEW_SRC := $(VIEW_DIR)/src
 VIEW_PATCHES := $(sort $(wildcard eco/view/*.patch))
-VIEW_COPIED := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py tests/cases/*.hex)
+VIEW_COPIED := design.json $(wildcard tb/*.sv model/*.py tests/*.py tests/cases/*.hex)
 
 .PHONY: view-sources
 
