@@ -14,7 +14,7 @@ include flow/synthesis.mk
 include flow/physical.mk
 include flow/backend.mk
 include flow/handoff.mk
-include eco/view/view.mk
+include flow/bench.mk
 
 # Model and test inputs
 model:
@@ -40,7 +40,7 @@ unit:
 	BUILD=$(BUILD)/unit THREADS=$(THREADS) UNIT_RTL="$(UNIT_RTL)" tests/unit/run.sh $(UNIT_BENCHES)
 
 # CI: bench, flow through global placement, early sign-off, floorplan targets
-ci:
+ci: bench-sources
 	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) unit
 	$(MAKE) place-check
@@ -48,18 +48,16 @@ ci:
 	$(MAKE) check-withdrawn
 	signoff run signoff/rfc.toml --early $(BUILD)/rfc/3_place.odb
 	$(MAKE) check-tests
-	$(MAKE) ci-view
 
-# The whole sign-off: every stage to GDS and the hand-off views of release 1.1 and of the view ECO on it, the
-# project's own checks, then the command on both. Every check runs even when one before it fails; the target fails
-# if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The whole sign-off: every stage to GDS and the hand-off views, the project's own checks, then the command. Every
+# check runs even when one before it fails; the target fails if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 OWN_CHECKS := checks check-withdrawn place-check final-check final-clock-report scan-shift hold-budget unit check-tests
 SIGNOFF_ARGS ?=
-signoff: views view-views
+signoff: views bench-sources
 	status=0; \
-	for target in $(OWN_CHECKS) $(VIEW_OWN_CHECKS); do $(MAKE) $$target || { echo "own check $$target FAILED"; status=1; }; done; \
+	for target in $(OWN_CHECKS); do $(MAKE) $$target || { echo "own check $$target FAILED"; status=1; }; done; \
 	signoff run signoff/rfc.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/rfc_view.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # floorplan, pins, macros, routing layers and chains on the final database, and the SLVT share of the final netlist

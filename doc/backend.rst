@@ -431,83 +431,6 @@ enough, slew, and hold by the slower flavours: a hold miss that a flavour
 step does not cover, or a slew miss that the SLVT driver leaves, needs a
 buffer, and so a reroute.
 
-Release 1.2 ECO
----------------
-
-Release 1.2 adds the VIEW register (interface specification, section "Result
-views") as a functional ECO on release 1.1's final database, which make
-rebuilds from the frozen scripts. The RTL change is the patch
-``eco/view/rtl.patch``, and ``eco/view/view.mk`` applies it to a copy of the
-sources, synthesizes the copy with the frozen ``flow/synth.tcl`` and runs the
-ECO stages into ``build/view``. That netlist is the reference of the ECO's
-equivalence check.
-
-==========================  ===========================  =====================================================
-Output                      Script                       Contents
-==========================  ===========================  =====================================================
-``eco/patch.tcl``           ``eco/view/cones.py``        registers whose next state changed, new registers,
-                                                         and the gates of their cones that the design lacks
-``eco_1_patch.odb``         ``eco/view/eco_patch.tcl``   fillers out, cones copied, dead gates removed, new
-                                                         registers clocked and stitched, new cells legalized
-``eco_2_route.odb``         ``eco/view/eco_route.tcl``   the touched nets routed, every other net held
-``eco_3_swap.odb``          ``eco/view/eco_timing.tcl``  timing of each corner alone, threshold swaps
-                            ``eco/view/eco_swap.tcl``
-``6_final.odb`` and views   frozen ``flow/finish.tcl``,  fill, final netlist, GDS, Liberty and LEF
-                            ``flow/views.tcl``
-==========================  ===========================  =====================================================
-
-The two synthesized netlists name most gates differently, and ABC maps even
-unchanged logic a little differently, so a structural comparison of the cones
-found 4,163 changed register inputs. ``cones.py`` compares function instead.
-It simulates both netlists on 16,384 random values of every register, macro
-output and port, matched by name, and takes an input as changed when its
-values differ. That finds the 46 inputs that the RTL change touches
-(``keep``, ``blur_3`` and ``background_3`` of the compositor's clamp stage,
-``hrdata[1:0]``, ``pending`` and ``update_waiting``) and the 45 new registers.
-Each of their cones is copied from the patched netlist, except where a net of
-the cone has the values of a net that the routed database already has: that
-net is taken instead (nets with under 1% ones or zeros are never matched, as
-their values say too little). The simulation proves nothing, so the
-sign-off's equivalence check of the final netlist against the patched netlist
-is what proves the patch.
-
-``eco_patch.tcl`` takes the fillers out first, since every free site of the
-filled database is covered. It creates the copied gates and the new registers
-as the scan twins of their synthesized flops. Each new register is clocked
-and scan-enabled like a register of release 1.1 on the same clock net (its
-mate, the nearest by name), and is stitched into the chain just ahead of its
-mate, so it joins the mate's clock leaf and no chain is reordered. The chain
-list that the scan shift simulation reads is written again with the new
-flops. Gates that lose their last load are removed, searching only the
-fan-in of the nets that the patch touched. A new register starts on its mate
-and a new gate on the mean place of the cells that it connects to, and the
-legalizer then moves only the new cells, every cell of release 1.1 locked
-and each new cell kept one site from its neighbours. The stage stops if any
-cell of release 1.1 moved.
-
-Routing the touched nets like an ordinary incremental route did not work on
-this database. The detailed router ripped up neighbours of the new wires in
-its repair passes and stopped on a scan-enable pin of release 1.1 without an
-access point (DRT-1231), with and without the free site beside the new
-cells. ``eco_route.tcl`` therefore holds every untouched net: for the
-routing, the net becomes a special net, with a copy of its wires as special
-wires, which both routers read as fixed shapes, and its global-route guides
-are removed. Only the touched nets are routed. Afterwards the copies are
-deleted and the nets are ordinary again, with their own wires unchanged.
-Where violations stay between a new wire and a held one, the held nets in
-them are routed as well in a new attempt from ``eco_1_patch.odb``, up to
-three attempts.
-
-Timing is read one corner at a time, each in a session of its own with its
-own extraction, as the sign-off reads it. Release 1.1's three-corner session
-read port hold paths a few picoseconds more optimistic than the sign-off.
-At SS, every cell on a setup path under 5 ps gets its faster threshold twin.
-At FF, a hold path under 2 ps gets the slower twin of the last ECO cell that
-drives it. A swap keeps a cell's outline and pins, so no cell moves and no
-wire changes. Existing cells are never resized, because a wider cell would
-overlap or push a locked neighbour. A second set of sessions reads the swapped
-database for the record.
-
 Hand-off views
 --------------
 

@@ -39,8 +39,12 @@ scan_in            in     16     shift only
 scan_out           out    16     shift only
 =================  =====  =====  ============  =============================================
 
-Every input is registered at the port and every output comes from a register.
-``hburst`` and ``hprot`` are not used.
+Every input is registered at the port. Every output comes from a register,
+except ``guide_ready`` and ``compose_ready``, which are also cleared by the
+core reset (Resets). ``hburst`` and ``hprot`` are not used.
+
+Either clock may run slower than rated, as long as ``fabric_clk`` is not
+faster than ``core_clk``.
 
 Streams
 -------
@@ -71,7 +75,10 @@ Guide rate
 
 ``guide_ready`` is low in reset, while the block has no valid copy of the
 settings, while a start-of-stripe word waits (for an update to be taken, or
-with ENABLE clear), and while the block is full.
+with ENABLE clear), and while the block is full. Between stripes it is low
+while a start-of-stripe word would wait, whatever bit 31 of the offered word.
+A start-of-stripe word that has been accepted always starts its stripe, with
+the settings that the core held at that edge.
 
 Compose timing
 --------------
@@ -124,7 +131,7 @@ Offset    Name             Bits  Reset      Description
 0x000     ID               31:0  52464302h  read only (52464301h in release 1.1)
 0x004     CONTROL          0     1          ENABLE: the block starts new stripes
 0x008     STATUS           0     0          BUSY: the core is processing a stripe (read only)
-                           1     0          PENDING: an update is not yet taken (read only)
+                           1     0          PENDING: a write waits for its transfer to start (read only)
 0x00C     WIDTH            9:0   512        stripe width in pixels, even, 32 to 512
 0x010     HEIGHT           11:0  512        stripe height in rows, even, 32 to 4094
 0x014     REGULARIZATION   15:0  2601       eps in 9-bit color units squared, at least REG_MIN
@@ -135,11 +142,12 @@ others                                      read 0, writes ignored
 
 A value outside its range is stored as the nearest limit, and bit 0 of WIDTH
 and HEIGHT is stored as 0. CONTROL and VIEW are written through byte lane 0
-only. Unused bits read 0.
+only, and take bit 0 and bits 1:0 of it, ignoring the rest of the byte. Unused
+bits read 0.
 
-Release 1.2 is made as an ECO on release 1.1 and adds VIEW. Release 1.1 has no
-VIEW register, so there offset 0x01C reads 0, a write to it is ignored and the
-result is always the composite. Software tells the two releases apart by ID.
+Release 1.1 has no VIEW register, so there offset 0x01C reads 0, a write to it
+is ignored and the result is always the composite. Software tells the two
+releases apart by ID.
 
 The data read in a cycle is the register as it will stand at the end of that
 cycle's data phase: a read whose address phase meets the data phase of a write
@@ -178,13 +186,16 @@ Settings updates
 
 Writes change the registers at once, but the core works from its own copy.
 A write to CONTROL, WIDTH, HEIGHT, REGULARIZATION, BLUR or VIEW sets PENDING,
-also when its byte lanes leave the value unchanged. The register block then
-hands all six values to the core in one transfer, and the core takes them only
-when no stripe is in progress. PENDING clears when the transfer starts. Writes
-during a transfer set PENDING again and are taken by the next one. A start-of-stripe word waits at the port from the first write
-until the last transfer of the writes is taken, so a stripe never starts with
-part of a group of writes. Writes that continue without a pause therefore hold
-the next stripe back.
+also when its byte lanes leave the value unchanged. Writes in back-to-back bus
+cycles form one group, and one transfer carries it: the register block hands
+all six values to the core in the first cycle after the group's last write,
+and the core takes them only when no stripe is in progress. PENDING clears when
+the transfer starts. Writes during a transfer set PENDING again and are taken
+by the next one. A start-of-stripe word waits at the port from at most four
+``core_clk`` cycles after the first write completes until the core has taken
+the transfer, so a stripe never starts with part of a group of writes. A word
+accepted before then starts with the copy that the core holds. Writes that
+continue without a pause hold the next stripe back.
 
 Where requests meet, the outcome is:
 
@@ -192,8 +203,9 @@ Where requests meet, the outcome is:
 Case                                                  Outcome
 ====================================================  =======================================================
 Update pending when a start-of-stripe word arrives    The word waits. The previous stripe drains (its last set
-                                                      is made), the core takes the update, then the word is
-                                                      accepted and the stripe runs with the new values.
+                                                      is made), the core takes the update, then, within 16
+                                                      ``fabric_clk`` cycles, the word is accepted and the
+                                                      stripe runs with the new values.
 Update written after the start-of-stripe word was     The running stripe keeps its values. The update is taken
 accepted                                              after it, and the next stripe waits for the drain.
 Several writes before the core takes them             One transfer carries the last value of each register.
@@ -231,13 +243,16 @@ Reset               Effect
 ==================  ============================================================================
 core_rst_n alone    Every pipeline empties and every ready is low from the first core_clk edge
                     with the reset low. The register block keeps its values. After release the
-                    core asks for the settings again and takes them (a few fabric cycles) before
-                    ``guide_ready`` rises. The line buffer is reset with the core and restarts
+                    core asks for the settings again and takes them (at most 16 fabric_clk
+                    cycles) before ``guide_ready`` rises. The line buffer is reset with the core and restarts
                     both streams at the first word of a stripe. Words offered in the first cycle
                     after release wait until the block is ready.
 fabric_rst_n alone  Registers return to their reset values, PENDING clears and ``hreadyout``
-                    stays high. The core keeps the values that it last took and the streams run
-                    on. An access in the first fabric cycle after release is decoded normally.
+                    stays high. A transfer that was up is cut short, and no transfer starts in
+                    the first seven fabric_clk cycles after release, so a take that the core had
+                    begun ends with the whole set that the transfer carried. The core keeps the
+                    values that it last took and the streams run on. An access in the first
+                    fabric cycle after release is decoded normally.
 ==================  ============================================================================
 
 No port accepts a transfer while the logic behind it is in reset.

@@ -238,8 +238,9 @@ around ``(y, x)``, clamped at the stripe edges:
 | ``Bbar = (sum of the nine B * 7282 + 32768) >>> 16``
 
 Both are saturated to -32768 .. 32767. Nine values at a limit would otherwise
-average to one step beyond it, which the regularization bound prevents at six
-multipliers but not with seven near its lower bound.
+average to one step beyond it. At six multipliers the regularization bound
+``REG_MIN`` prevents that, and the saturation covers the other multiplier
+counts.
 
 (7282 is about 2\ :sup:`16`/9.) The set for quad ``(y, x)`` is
 ``Abar_r, Abar_g, Abar_b, Bbar`` (16-bit signed each), the background color
@@ -381,7 +382,9 @@ upsampler. What happens then depends on the next stripe:
   the box-sum emits flush tokens that make the old stripe's last averaged row)
   run without new input. The guide port keeps accepting the next stripe's first
   rows until ``u_pair_mem`` is full, and then holds ``guide_ready`` low. A
-  drain costs five passes.
+  drain costs five passes after the pass of the stripe's last row. With
+  compose in time, the next stripe's start word is accepted at most 5.5
+  passes and 120 core cycles after the last guide word.
 
 A stripe starts only with the settings that the core took before its first
 pixel was accepted. A settings update that is pending when a stripe's first
@@ -524,14 +527,23 @@ enable. It takes a new copy from the register block through a request and
 acknowledge handshake: the register block holds the values stable and raises a
 request, which the core synchronizes. The core takes the values only between
 stripes (or after its own reset), then acknowledges. The register block raises
-a request after any write to a settings register and whenever the core reports,
-through a synchronizer, that it has no valid copy (after a core reset). The
-core accepts no guide pixel until it holds a valid copy. A second synchronized
-level, high from a write until its transfer is done, holds a start-of-stripe
-word at the port, so that a group of writes is never split across a stripe
-start. A stripe counts as in progress from its first accepted word until its
-last set is made, including the windows inside the solve engine, and the
-settings stay unchanged for that time.
+a request after a group of writes to the settings registers and whenever the
+core reports, through a synchronizer, that it has no valid copy (after a core
+reset). Writes in back-to-back bus cycles form a group, and the request rises
+only in a cycle in which no write completes, so one transfer carries the whole
+group. The core accepts no guide pixel until it holds a valid copy. A second
+synchronized level, high from a write until its transfer is done, holds a
+start-of-stripe word at the port, so that a group of writes is never split
+across a stripe start.
+
+A stripe counts as in progress from the edge at which the guide port accepts
+its first word until its last set is made, including the windows inside the
+solve engine, and the settings stay unchanged for that time. The guide port's
+ready is a register, so a start word can be accepted in the cycle after the
+hold has risen. Such a word still starts its stripe when it reaches the head
+of the port buffer, and the take waits from that edge, and in every cycle in
+which the port may accept a start word. No stripe starts in the cycle in which
+a new copy loads.
 
 The regularization register has a lower bound ``REG_MIN``. A smaller value is
 stored as ``REG_MIN``. At and above it, the model's accuracy against a
@@ -546,13 +558,20 @@ reset synchronizer. ``fabric_rst_n`` is released synchronously to
 
 A core reset alone empties every pipeline, drops the window, set and pixel
 state, and holds every ready low until the block can take a transfer. The
-register block keeps its values, and the core takes them again through a new
-request before it accepts a guide pixel. The line buffer is reset together
+readies are gated by the synchronizer's output, which the reset sets
+asynchronously, so they fall without waiting for a clock edge. The register
+block keeps its values, and the core takes them again, through the transfer
+that is up at the release or a new one, before it accepts a guide pixel. The line buffer is reset together
 with the core, and restarts both streams at the first pixel of a stripe.
 
 A fabric reset alone returns the registers to their defaults and holds
-``hreadyout`` high. It raises no request, so the core keeps the values that it
-last took.
+``hreadyout`` high. It drops a request that was up, but the core may already
+be taking it, because the request reaches the core through a synchronizer. The
+take comes at most three ``core_clk`` cycles after the drop and the copy loads
+one cycle later, so the register block starts no transfer in the first seven
+``fabric_clk`` cycles after the reset's release, and the held values stay
+stable until the copy is done. The reset itself raises no request, so the core
+keeps the values that it last took.
 
 Start of stripe
 ---------------
@@ -669,8 +688,8 @@ reg    matte  matte  a       a      matte  matte  a       a
 The criterion is a matte error of at most 2 at the 99th percentile of every
 test stripe and at most 8 on any pixel, at the bound and at every larger value
 of the sweep. With six multipliers, and with five, which use the same
-arithmetic, it holds from 64, so ``REG_MIN`` is 64. Seven multipliers would
-allow a bound of 3.
+arithmetic, it holds from 64. Seven multipliers would allow a bound of 3, but
+``REG_MIN`` is 64 at every multiplier count.
 
 Below the bound the error comes from dark-to-bright edges near the gray axis.
 Their covariance is close to rank one, so the cofactors are small differences

@@ -3,14 +3,14 @@
 # flow inputs
 # The views name the last commit that changed these paths, so a later commit that adds only views and documents
 # builds views with the same first line. The hand-off, report and build-comparison scripts are left out for the
-# same reason, and so is the Makefile, which holds the targets of the checks and of the ECO. A stage reads only
+# same reason, and so is the Makefile, which holds the targets of the checks. A stage reads only
 # THREADS and SOLVE_MULTIPLIERS from it: the first is on make's command line in every recorded build, and the second
 # is stamped in the synthesis settings file.
 export VIEW_INPUTS := design.json rtl constraints flow scripts \
-	:!flow/handoff.mk :!scripts/commit_views.sh :!scripts/handoff_reports.py :!scripts/area_breakdown.py \
+	:!flow/handoff.mk :!flow/bench.mk :!scripts/bench_design_json.py :!scripts/commit_views.sh :!scripts/handoff_reports.py :!scripts/area_breakdown.py \
 	:!scripts/stage_checksums.py :!scripts/hold_diagnosis.tcl :!scripts/hold_diagnosis.py :!scripts/hold_margin.py \
 	:!scripts/check_hold_budget.py :!scripts/reset_hold_slacks.tcl \
-	:!scripts/slew_study.tcl :!scripts/slew_margin.py
+	:!scripts/slew_study.tcl :!scripts/slew_margin.py :!scripts/test_input_arrival.tcl
 
 # commit of the flow's inputs, for the views' first line
 # The file is rewritten only when the commit changes, and the views depend on it, so a commit that changes an input
@@ -80,3 +80,9 @@ slew-margins: $(PHYSICAL_DIR)/5_3_eco.odb scripts/slew_study.tcl scripts/slew_ma
 	python3 scripts/slew_margin.py $(HOLD_REPORTS)/slews_global_route.txt $(HOLD_REPORTS)/slews_extracted.txt \
 	  320 $(ROUTE_SLEW_MARGIN) > $(HOLD_REPORTS)/slew_margins.txt
 	cat $(HOLD_REPORTS)/slew_margins.txt
+
+# latest arrival of scan_en and test_mode at their loads at SS, for the integration notes
+.PHONY: test-input-arrival
+test-input-arrival: THREADS = $(BACKEND_THREADS)
+test-input-arrival: $(PHYSICAL_DIR)/6_final.odb scripts/test_input_arrival.tcl
+	$(call OPENROAD,scripts/test_input_arrival.tcl,test_input_arrival)

@@ -3,8 +3,10 @@ Release 1.2 ECO: first attempts
 
 The VIEW change (interface specification, section "Result views") is made as
 a functional ECO on release 1.1's final database, by the stages of
-``eco/view/view.mk`` (back-end notes, section "Release 1.2 ECO"). This record
-covers the attempts made so far. They ran in the clone of build hold-4
+``eco/view/view.mk`` (section "The ECO stages" below). This record
+covers the attempts made. The ECO was given up for a new layout run of the
+release 1.2 RTL (runs/release-1.2.rst), so none of these stages is part of the
+build or of CI now. They ran in the clone of build hold-4
 (``build/view`` beside release 1.1's ``build/rfc``), whose release 1.1
 database is the same file as a clean rebuild's: a clone of e0215dd (flow
 inputs of a74f719) built every frozen stage again from an empty build folder
@@ -13,8 +15,8 @@ against hold-4 gave 22 of 22 stage files equal. On that rebuild, brought to
 0343e44 (the ECO's make rules, the Makefile and the views' input list
 changed), ``signoff run signoff/rfc.toml`` ended SIGNOFF PASS with 30 checks
 passed and the record check 24 of 24, so the frozen design is judged as
-release 1.1 was (view-frozen-signoff). Release 1.2 is not built to the end
-yet, and nothing of it is signed off.
+release 1.1 was (view-frozen-signoff). The ECO never reached a routed
+database, and nothing of it was signed off.
 
 Netlist patch
 -------------
@@ -110,3 +112,79 @@ Not run yet
 Timing of each corner alone and the threshold swaps (``eco_3_swap``), the
 final database, the GDS and views, the ECO's own checks, the sign-off of
 ``signoff/rfc_view.toml`` and the second ECO run for the stage checksums.
+
+The ECO stages
+--------------
+
+The scripts stay in ``eco/view/`` and run at commit 3a1833d, where make
+included ``eco/view/view.mk`` and the RTL change was the patch
+``eco/view/rtl.patch``. The stages applied the patch to a copy of the
+sources, synthesized the copy with ``flow/synth.tcl`` and ran into
+``build/view``. That netlist was the reference of the ECO's equivalence
+check.
+
+==========================  ===========================  =====================================================
+Output                      Script                       Contents
+==========================  ===========================  =====================================================
+``eco/patch.tcl``           ``eco/view/cones.py``        registers whose next state changed, new registers,
+                                                         and the gates of their cones that the design lacks
+``eco_1_patch.odb``         ``eco/view/eco_patch.tcl``   fillers out, cones copied, dead gates removed, new
+                                                         registers clocked and stitched, new cells legalized
+``eco_2_route.odb``         ``eco/view/eco_route.tcl``   the touched nets routed, every other net held
+``eco_3_swap.odb``          ``eco/view/eco_timing.tcl``  timing of each corner alone, threshold swaps
+                            ``eco/view/eco_swap.tcl``
+``6_final.odb`` and views   frozen ``flow/finish.tcl``,  fill, final netlist, GDS, Liberty and LEF
+                            ``flow/views.tcl``
+==========================  ===========================  =====================================================
+
+The two synthesized netlists name most gates differently, and ABC maps even
+unchanged logic a little differently, so a structural comparison of the cones
+found 4,163 changed register inputs. ``cones.py`` compares function instead.
+It simulates both netlists on 16,384 random values of every register, macro
+output and port, matched by name, and takes an input as changed when its
+values differ. That finds the 46 inputs that the RTL change touches
+(``keep``, ``blur_3`` and ``background_3`` of the compositor's clamp stage,
+``hrdata[1:0]``, ``pending`` and ``update_waiting``) and the 45 new registers.
+Each of their cones is copied from the patched netlist, except where a net of
+the cone has the values of a net that the routed database already has: that
+net is taken instead (nets with under 1% ones or zeros are never matched, as
+their values say too little). The simulation proves nothing, so the
+sign-off's equivalence check of the final netlist against the patched netlist
+is what proves the patch.
+
+``eco_patch.tcl`` takes the fillers out first, since every free site of the
+filled database is covered. It creates the copied gates and the new registers
+as the scan twins of their synthesized flops. Each new register is clocked
+and scan-enabled like a register of release 1.1 on the same clock net (its
+mate, the nearest by name), and is stitched into the chain just ahead of its
+mate, so it joins the mate's clock leaf and no chain is reordered. The chain
+list that the scan shift simulation reads is written again with the new
+flops. Gates that lose their last load are removed, searching only the
+fan-in of the nets that the patch touched. A new register starts on its mate
+and a new gate on the mean place of the cells that it connects to, and the
+legalizer then moves only the new cells, every cell of release 1.1 locked
+and each new cell kept one site from its neighbours. The stage stops if any
+cell of release 1.1 moved.
+
+Routing the touched nets like an ordinary incremental route did not work on
+this database. The detailed router ripped up neighbours of the new wires in
+its repair passes and stopped on a scan-enable pin of release 1.1 without an
+access point (DRT-1231), with and without the free site beside the new
+cells. ``eco_route.tcl`` therefore holds every untouched net: for the
+routing, the net becomes a special net, with a copy of its wires as special
+wires, which both routers read as fixed shapes, and its global-route guides
+are removed. Only the touched nets are routed. Afterwards the copies are
+deleted and the nets are ordinary again, with their own wires unchanged.
+Where violations stay between a new wire and a held one, the held nets in
+them are routed as well in a new attempt from ``eco_1_patch.odb``, up to
+three attempts.
+
+Timing is read one corner at a time, each in a session of its own with its
+own extraction, as the sign-off reads it. Release 1.1's three-corner session
+read port hold paths a few picoseconds more optimistic than the sign-off.
+At SS, every cell on a setup path under 5 ps gets its faster threshold twin.
+At FF, a hold path under 2 ps gets the slower twin of the last ECO cell that
+drives it. A swap keeps a cell's outline and pins, so no cell moves and no
+wire changes. Existing cells are never resized, because a wider cell would
+overlap or push a locked neighbour. A second set of sessions reads the swapped
+database for the record.

@@ -1,5 +1,6 @@
 include = "signoff/rfc.limits.toml"
-design = "design.json"
+# the RTL of rtl/ with the patched copy of the bench (make bench-sources)
+design = "build/bench/design.json"
 
 [files]
 synth = "build/rfc/1_synth.v"
@@ -43,7 +44,7 @@ reason = "core-side acknowledge and status levels, each into a two-flop synchron
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.held_settings*"]
-reason = "settings held stable while the request is high; the core loads them only on the synchronized request"
+reason = "the register block changes the held settings only when it raises a request, which needs the previous request down and its acknowledge low, and not in the eight fabric cycles after a fabric reset drops a request; the core loads them one core cycle after a take on the synchronized request"
 
 [[crossing]]
 scheme = "reset"
@@ -76,8 +77,8 @@ names = ["compose_data[24]", "compose_data[25]", "compose_data[26]", "compose_da
          "compose_data[31]", "guide_data[26]", "guide_data[27]", "guide_data[28]", "guide_data[29]", "guide_data[30]", "htrans[0]", "hprot", "hburst"]
 reason = "the compositor takes only the color of a compose word, since the trimap and the stripe start come from the guide stream; guide_data[30:26] are ignored bits of the pixel format; a transfer is taken on htrans[1] alone, and the slave ignores the protection and burst type as AHB-Lite allows a slave to"
 
-# Targets of release 1.1, the project's own and no limit of the specification: the final logic's cell area and
-# the workload power at TT, no higher than release 1.0's 69.3 mW. The hold-buffer budget, which sign-off does not
+# Own targets, no limit of the specification: the final logic's cell area and the workload power at TT, no higher
+# than release 1.0's 69.3 mW. The hold-buffer budget, which sign-off does not
 # report, is the own check make hold-budget.
 [[goal]]
 figure = "cell_area_um2"
