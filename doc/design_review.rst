@@ -138,11 +138,12 @@ names the testbench run (``+test=NAME``), unit bench or flow run that covers it.
 Release 1.2: output view select
 -------------------------------
 
-The plan's section on release 1.2, the VIEW register made as a functional ECO
-on release 1.1, was reviewed once in the same way, by an engineer who had no
-part in it and had only the requirements and the plan. The runs of the patched
-testbench are named as in the first table. The ECO's own stages and checks are
-described in the back-end notes (section "Release 1.2 ECO").
+The plan's section on release 1.2, the VIEW register, was reviewed once in the
+same way, by an engineer who had no part in it and had only the requirements
+and the plan. The runs of the testbench are named as in the first table. The
+review also raised three cases of the functional ECO on release 1.1 that the
+plan asked for. Release 1.2 was laid out anew instead, so they no longer
+apply, and runs/view-eco.rst keeps them with the ECO's attempts.
 
 .. list-table::
    :header-rows: 1
@@ -168,31 +169,3 @@ described in the back-end notes (section "Release 1.2 ECO").
        changed between back-to-back stripes in mid-traffic, the set FIFO
        holding sets of both stripes, every result word checked against its
        own stripe's view)
-   * - V2
-     - Release 1.1's final database is filled, so legalizing about 250 new
-       cells with every other cell locked finds no free site, or places them
-       over fillers.
-     - medium
-     - The ECO takes the fillers out first, legalizes the new cells and fills
-       again at the end. The fillers are listed under the frozen table's
-       exceptions.
-     - ECO stage ``eco_1_patch`` (cells added, no cell of release 1.1 moved),
-       the sign-off's frozen and placement checks
-   * - V3
-     - Copied cones load existing drivers, so a repair would upsize an
-       existing cell, which then overlaps or pushes a locked neighbour.
-     - medium
-     - Existing cells get threshold swaps only, which keep their outline and
-       pins. New cells may be sized and new nets buffered.
-     - ECO stages ``eco_3_swap`` (swap lists by corner), the sign-off's frozen
-       check (``cells_moved`` 0)
-   * - V4
-     - A packed array of sets would rename every flop after entry 0 once the
-       set gains two bits (1,320 flops of entries 1 to 15), so name matching
-       pairs the wrong bits and the ECO exceeds its 600-cell budget.
-     - medium
-     - Arrays of structs stay unpacked, as the set FIFO already is, and the
-       new fields go at the most significant end of each struct.
-     - ``make view-registers`` (release 1.1 registers missing from the ECO's
-       netlist, none allowed; its test fails on a renamed register), the
-       sign-off's equivalence check

@@ -188,3 +188,46 @@ drives it. A swap keeps a cell's outline and pins, so no cell moves and no
 wire changes. Existing cells are never resized, because a wider cell would
 overlap or push a locked neighbour. A second set of sessions reads the swapped
 database for the record.
+
+Review cases of the ECO
+-----------------------
+
+The plan's review raised three cases that apply to the ECO alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V2
+     - Release 1.1's final database is filled, so legalizing about 250 new
+       cells with every other cell locked finds no free site, or places them
+       over fillers.
+     - medium
+     - The ECO takes the fillers out first, legalizes the new cells and fills
+       again at the end. The fillers are listed under the frozen table's
+       exceptions.
+     - ECO stage ``eco_1_patch`` (cells added, no cell of release 1.1 moved),
+       the sign-off's frozen and placement checks
+   * - V3
+     - Copied cones load existing drivers, so a repair would upsize an
+       existing cell, which then overlaps or pushes a locked neighbour.
+     - medium
+     - Existing cells get threshold swaps only, which keep their outline and
+       pins. New cells may be sized and new nets buffered.
+     - ECO stages ``eco_3_swap`` (swap lists by corner), the sign-off's frozen
+       check (``cells_moved`` 0)
+   * - V4
+     - A packed array of sets would rename every flop after entry 0 once the
+       set gains two bits (1,320 flops of entries 1 to 15), so name matching
+       pairs the wrong bits and the ECO exceeds its 600-cell budget.
+     - medium
+     - Arrays of structs stay unpacked, as the set FIFO already is, and the
+       new fields go at the most significant end of each struct.
+     - ``make view-registers`` (release 1.1 registers missing from the ECO's
+       netlist, none allowed; its test fails on a renamed register), the
+       sign-off's equivalence check
