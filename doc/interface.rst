@@ -229,8 +229,9 @@ during it                                             takes it with the other re
 Fabric reset after a VIEW write                       VIEW reads 0 at once, but the core keeps the view it
                                                       last took until the next transfer. A write still
                                                       pending at the reset is lost. One whose transfer had
-                                                      started reaches the core only if the core took it
-                                                      before the reset cut the transfer short. The next
+                                                      started reaches the core, whole, only if the core
+                                                      takes it within three core_clk cycles after the reset
+                                                      cut the transfer short. The next
                                                       transfer carries VIEW 0 unless VIEW is written again,
                                                       also when a write to another register starts it.
 ====================================================  =======================================================
