@@ -14,10 +14,11 @@ period from ``+period_ns`` (1.0 ns by default) and ``fabric_clk`` runs at 2.5 ns
 The two clocks start at unrelated offsets (0.37 ns and 1.13 ns). ``scan_en``,
 ``test_mode`` and ``scan_in`` are held at 0.
 
-This section describes release 1.1's testbench. It is frozen with that release,
-together with its cases in ``tests/cases`` and its runs in ``design.json``, and
-it still passes on the frozen RTL. Release 1.2 checks the VIEW register with a
-patched copy of it (section "Release 1.2 testbench").
+This section describes the testbench as issued with release 1.1. Its files
+(``tb/``, the cases in ``tests/cases`` and the runs in ``design.json``) are kept
+as they are, and the testbench of release 1.2 is a patch on them (section
+"Release 1.2 testbench"). The issued testbench alone fails on the RTL of
+release 1.2, since it expects ID 52464301h.
 
 Stimulus and expected results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,19 +404,19 @@ Release 1.2 testbench
 
 Release 1.2 adds the VIEW register at 0x01C (interface specification,
 sections "Register map", "Result views" and "Settings updates"). Its testbench
-is release 1.1's with a patch, ``eco/view/bench.patch``, so the frozen files
-stay as they are. The patch changes ``tb/rfc_tb.sv``, ``tests/gen_cases.py``
-and the run list of ``design.json``, and it adds the files of four new cases.
-``make view-sources`` copies the sources to ``build/view/src``, applies the
-patches of ``eco/view`` there in name order, and writes
-``build/view/design.json``, which names the copied files. The sign-off
-configuration of the ECO (``signoff/rfc_view.toml``) reads that file, so its
-bench check builds the patched testbench with the patched RTL. ``make ci``
-runs its lock, design and bench checks, and ``make signoff`` runs it in full.
+is release 1.1's with a patch, ``tb/rfc_tb.patch``, so the issued files stay
+as they are. The patch changes ``tb/rfc_tb.sv``, ``tests/gen_cases.py`` and
+the run list of ``design.json``, and it adds the files of eight new cases.
+``make bench-sources`` copies the bench, model and cases to
+``build/bench/src``, applies the patch there, and writes
+``build/bench/design.json``, which names the copied bench with the RTL of
+``rtl/``. ``signoff/rfc.toml`` reads that file, so its bench, coverage and
+mutation checks run the patched testbench. ``make ci`` runs them.
 
-The sign-off allows at most twelve runs, so the patch adds none. Instead, six
-runs go on to a second case, a view case, once their release 1.1 case has
-ended. The release 1.1 cases are read unchanged and run at VIEW 0, so they
+The sign-off allows at most twelve runs, so the patch adds none. Instead, ten
+runs go on to a second case once their release 1.1 case has ended: six view
+cases and the four cases of the settings handshake and the core reset
+(section "Settings handshake and reset cases"). The release 1.1 cases are read unchanged and run at VIEW 0, so they
 still expect release 1.1's words. The new scenes are drawn after every earlier
 draw of the generator, which leaves the earlier cases as they were.
 
@@ -562,11 +563,62 @@ from 0x01C to 0x020. Where a stripe's settings take two or more writes, STATUS
 must read BUSY and PENDING right after them, as in release 1.1, and this now
 includes VIEW written twice with its own value.
 
+Drain bound
+~~~~~~~~~~~
+
+A settings update that is pending when a start word arrives makes the previous
+stripe drain alone, and the block specification bounds the start word's wait
+(section "Passes"). The testbench measures that wait at every stripe boundary
+where the start word waited for such a drain. It counts a boundary when all of
+the following hold:
+
+* the start word was offered before the last result word of the stripe before,
+* it was held at the port at an edge where the guide rate allowed a word,
+* a write to CONTROL, WIDTH, HEIGHT, REGULARIZATION, BLUR or VIEW was seen on
+  the bus after the previous start word moved, or up to 16 core cycles before
+  it (a write that close can reach the core too late for that stripe).
+
+The wait runs from the edge of the stripe's last guide word to the edge of the
+next start word. It is printed in core cycles and in passes of ``W`` slots of
+8 cycles plus the cycles left over, with the width of the stripe that drains.
+The bound is checked as an error only where compose was in time. The testbench
+takes that to mean that from the first word of the stripe's last guide row to
+the start word every compose word of that stripe was offered as soon as the
+line buffer released it, ``result_ready`` stayed high and ENABLE stayed set. The other boundaries are
+printed as measured but not checked, with the reason. Every run ends with the
+largest checked wait and its width. Boundaries without a drain print nothing.
+
+The figures at commit 44c43d5 (``signoff run signoff/rfc.toml --only
+lock,design,bench``), all waits in core cycles:
+
+==================================  ==========  ==============================  =====  =======================
+Run and case                        Width       Waits (stripe)                  Bound  Checked
+==================================  ==========  ==============================  =====  =======================
+``settings``                        64, 80      1523 (1), 1875 (2), 1872 (3),   1528,  yes
+                                                1874 (4)                        1880
+``views`` after ``settings``        96          2225, 2245, 2243, 2220          2232   no, results held
+``limits``                          32          814 (1)                         824    yes
+``odd_sizes``                       66          1561 (4)                        1572   yes
+``group_fabric_reset``              32          810 (2)                         824    yes
+``registers``                       64          1516 (1)                        1528   yes
+``registers``, ENABLE clear         64          1861 (2)                        1528   no, ENABLE clear
+``solve_range``                     64          1523, 1522, 1523, 1521          1528   yes
+``view_start`` after ``drain``      64          1518, 1517, 1523, 1522, 1521    1528   yes
+``views`` after ``stalls``, seed 1  96          3102, 2897, 2856, 2598          2232   no, compose and results
+``view_start`` after ``stalls``,    64          1624, 2079, 1924, 1736, 1610    1528   no, compose and results
+seed 2
+==================================  ==========  ==============================  =====  =======================
+
+All 17 checked waits are within the bound, the closest by 5 cycles (1523 at
+width 64 and 1875 at width 80). ``workload``, ``early``, ``core_reset``,
+``fabric_reset``, ``drain`` and the cases after them have no start word that
+waited for a drain.
+
 Runs
 ~~~~
 
 Every run with ``+then`` also carries
-``+cases=build/view/src/tests/cases/``, which the table leaves out.
+``+cases=build/bench/src/tests/cases/``, which the table leaves out.
 
 ================================================  ==============================================================
 Run                                               What it checks
@@ -576,23 +628,25 @@ Run                                               What it checks
                                                   result stalls, a VIEW change between back-to-back stripes with
                                                   sets of both in the FIFO, VIEW written with its own value
 ``+test=stalls +seed=2 +then=view_start``         a VIEW write meeting a start word, under the same stalls
-``+test=early``                                   as in release 1.1
+``+test=early +then=start_enable``                CONTROL 0 meeting a start word (section "Settings handshake
+                                                  and reset cases")
 ``+test=core_reset +then=view_core_reset``        a VIEW write pending at a core reset, the restart in the
                                                   written view, an access in the first fabric cycle after
                                                   release (with the core reset run's compose lead)
 ``+test=fabric_reset +then=view_fabric_reset``    VIEW reads 0 at once after a fabric reset, the core keeps its
                                                   view, the next transfer carries VIEW 0
-``+test=registers``                               release 1.1's checks, then VIEW: values 0 to 3 and wider
+``+test=registers +then=start_group``             release 1.1's checks, then VIEW: values 0 to 3 and wider
                                                   values, byte and halfword lanes, write then read back to back,
                                                   a read of another register after a VIEW write and of VIEW
                                                   after other writes, no write from IDLE or other-slave
                                                   transfers, a write after an address phase held by another
-                                                  slave's wait states, ID 52464302h, offset 0x020 unmapped
+                                                  slave's wait states, ID 52464302h, offset 0x020 unmapped;
+                                                  then writes meeting start words
 ``+test=settings +then=views``                    the ``views`` case without stalls
 ``+test=limits``                                  as in release 1.1
 ``+test=drain +then=view_start``                  the ``view_start`` case without stalls
-``+test=odd_sizes``                               as in release 1.1
-``+test=solve_range``                             as in release 1.1
+``+test=odd_sizes +then=group_fabric_reset``      a fabric reset inside a group of writes
+``+test=solve_range +then=ready_reset``           the readies at six core resets
 ================================================  ==============================================================
 
 The rules of the interface specification for VIEW are covered as follows:
@@ -622,10 +676,64 @@ The composite of release 1.1 at VIEW 0         the release 1.1 case of every run
 Of the findings of the release 1.2 review (design review, section "Release
 1.2: output view select"), the bench covers V1, in which the last quad rows
 of a stripe would take the next stripe's view, with the ``views`` case of
-``+test=stalls +seed=1`` and ``+test=settings``. V2 to V4 concern the ECO's
-placement, its repairs and the names of its registers, which a simulation at
-the ports cannot see. The ECO's stages and sign-off checks named in the review
-cover them.
+``+test=stalls +seed=1`` and ``+test=settings``.
+
+Settings handshake and reset cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four directed cases check the settings handshake at the moments where a write
+or a reset meets a start-of-stripe word, and the readies at the start of a core
+reset. They are second cases of four runs that had none (``+then=``), since
+the sign-off allows twelve runs. Their stripes are drawn after every earlier
+scene of ``tests/gen_cases.py``, so every earlier case file is unchanged. Each
+case drives its own stripes and writes from the idle block, and the line
+buffer and the result checker are those of every other run.
+
+A start word is let out at a chosen lag after a write's data phase ends. A
+write queued at a falling ``fabric_clk`` edge completes 6.25 ns later, and the
+start word is offered so that it moves at the first core edge about 2 ns after
+that. The lag is quantized by the clock phases of the testbench, and the runs
+print it for every such stripe (1.99 or 2.49 ns). At that lag the register
+block has seen the write, but ``guide_ready`` has not yet fallen for it.
+
+A group of back-to-back writes cut by a fabric reset may leave the core with
+the whole group or with the settings from before it. The case carries the
+model's words for both (``NAME_alternate.hex``), and the stripe must match one
+of them in all its words. The fabric reset is applied 803 core cycles after the
+last guide word of the stripe that runs during the writes, which falls between
+the two takes of a group that is split over two transfers.
+
+The core reset case asserts ``core_rst_n`` six times at different phases of the
+streams (379, 150, 620 and 850 ps before a core edge) while guide words are
+offered in every cycle and compose words flow. At the first ``core_clk`` edge
+with the reset low, ``guide_ready`` and ``compose_ready`` must both be low, and
+every one of the six edges must have been checked.
+
+===================  ===================================  ===========================================  ===========================  ==========
+Run                  Case                                 Check                                        Before the mends             rtl/
+===================  ===================================  ===========================================  ===========================  ==========
+``early``,           CONTROL 0, start word 1.99 ns        BUSY 500 cycles after the start word, the    BUSY 0, stripe stands still  pass
+``start_enable``     later at an idle core (32x32)        stripe completes, the next start word
+                                                          waits for ENABLE
+``registers``,       REGULARIZATION, BLUR, VIEW alone,    each stripe against the model with the       748, 1023, 1024 and 660      pass
+``start_group``      then WIDTH 34 and HEIGHT 36 back to  copy held at its start word, the write in    words differ, 32x32 stripe
+                     back, start word 1.99 to 2.49 ns     the next stripe                              read as 34 wide
+                     after the write completes
+``odd_sizes``,       VIEW, BLUR, REGULARIZATION back to   next stripe with the whole group or with     1024 words match neither     pass
+``group_fabric_``    back in a stripe, one-cycle fabric   none of it
+``reset``            reset 803 cycles after its last
+                     guide word
+``solve_range``,     six core resets during streaming,    both readies low at the first edge with      guide_ready high at 3 of 6,  pass
+``ready_reset``      at various phases                    the reset low                                compose_ready at 2
+===================  ===================================  ===========================================  ===========================  ==========
+
+Two checks of the same mends are not in the testbench. The held settings must
+stay stable from a fabric reset until the core's copy has loaded, when the
+core takes a request that the reset has just dropped. That shows only inside
+the block, and the sign-off fails a testbench that names a signal inside
+``dut``, so the check belongs in the handshake unit bench. A group cut by both
+resets needs 512x512 stripes, so that the reset values and the group have one
+size, and its case files would add over a million lines to the patch.
 
 Results
 ~~~~~~~
@@ -730,6 +838,16 @@ Known weaknesses
 * The bench checks result words and STATUS, but does not measure that a VIEW
   change drains the previous stripe rather than overlapping it. Because the
   view travels with the sets, an overlap would give the same words.
-* The view cases are read from ``build/view/src/tests/cases/``, a path written
+* The cases are read from ``build/bench/src/tests/cases/``, a path written
   into the runs of the patched ``design.json``, so the patched bench assumes
   ``BUILD=build`` and a run from the top of the checkout.
+* The lag of a start word after a write is quantized by the testbench's clock
+  phases. A start word accepted 0.99 ns after the WIDTH write, or 0.49 ns
+  after (up to 0.51 ns before) a REGULARIZATION, BLUR or VIEW write, passed on
+  the RTL before the mends too, so ``start_group`` uses lags of 1.99 to
+  2.49 ns.
+* ``group_fabric_reset`` relies on the fabric reset falling between the two
+  takes of a group that the RTL before the mends split in two, which a change
+  of stripe timing could move. With the mends the stripe always runs with the
+  whole group, so the outcome with the settings from before the group is never
+  exercised.
