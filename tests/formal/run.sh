@@ -21,11 +21,10 @@ cd "$root/tests/formal" || exit 1
 failed=0
 for task in prove cover; do
   start=$SECONDS
-  timeout 900 sby -f -d "$work/$task" rfc_reducer.sby "$task" > "$work/$task.log" 2>&1
+  timeout 900 sby -j 2 -f -d "$work/$task" rfc_reducer.sby "$task" > "$work/$task.log" 2>&1
   status=$?
   result=$(awk 'NR == 1 {print $1}' "$work/$task/status" 2>/dev/null)
-  summary=$(grep -E 'summary: (successful|engine_0 .* returned|failed assertion|unreached cover|Elapsed clock)' "$work/$task.log" | sed 's/.*summary: /  /')
-  echo "$summary"
+  grep 'summary: ' "$work/$task.log" | grep -v 'Elapsed process' | sed 's/.*summary: /  /'
   if [ $status -eq 0 ] && [ "$result" = PASS ]; then
     echo "$task: PASS ($((SECONDS - start)) s)"
   else
