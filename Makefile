@@ -6,7 +6,7 @@ THREADS ?= 8
 SOLVE_MULTIPLIERS ?= 6
 export THREADS SOLVE_MULTIPLIERS
 
-.PHONY: all ci model cases checks check-tests unit signoff final-check final-clock-report scan-shift hold-budget clean
+.PHONY: all ci model cases checks check-tests unit formal signoff final-check final-clock-report scan-shift hold-budget clean
 
 all: place
 
@@ -39,10 +39,15 @@ check-tests:
 unit:
 	BUILD=$(BUILD)/unit THREADS=$(THREADS) UNIT_RTL="$(UNIT_RTL)" tests/unit/run.sh $(UNIT_BENCHES)
 
+# Proof of the reducer's start words. FORMAL_RTL=FILE proves FILE in place of rtl/rfc_reducer.sv.
+formal:
+	BUILD=$(BUILD) tests/formal/run.sh $(FORMAL_RTL)
+
 # CI: bench, flow through global placement, early sign-off, floorplan targets
 ci: bench-sources
 	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) unit
+	$(MAKE) formal
 	$(MAKE) place-check
 	$(MAKE) checks
 	$(MAKE) check-withdrawn
@@ -52,7 +57,7 @@ ci: bench-sources
 # The whole sign-off: every stage to GDS and the hand-off views, the project's own checks, then the command. Every
 # check runs even when one before it fails; the target fails if any did. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
-OWN_CHECKS := checks check-withdrawn place-check final-check final-clock-report scan-shift hold-budget unit check-tests
+OWN_CHECKS := checks check-withdrawn place-check final-check final-clock-report scan-shift hold-budget unit formal check-tests
 SIGNOFF_ARGS ?=
 signoff: views bench-sources
 	status=0; \

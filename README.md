@@ -213,17 +213,18 @@ Open (nothing is on `signoff/pending`):
 ## Using it
 
 Tools that the project needs: the installed `signoff` command (the project's
-sign-off), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout
+sign-off), OpenROAD, Yosys with read_slang, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout
 and Python 3 with NumPy, all on PATH, and the ASAP7 platform at
 `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the unit benches, the flow through placement, early sign-off, the withdrawn-macro and floorplan checks, and the checks' own fault tests |
+| `make ci` | the test command: bench, coverage and mutants, the unit benches, the reducer's proof, the flow through placement, early sign-off, the withdrawn-macro and floorplan checks, and the checks' own fault tests |
 | `make synth`, `make place` | synthesis and the physical flow to a placed database in `build/rfc/` |
-| `make signoff` | every stage to GDS and the hand-off views, the project's own checks (`checks`, `check-withdrawn`, `place-check`, `final-check`, `final-clock-report`, `scan-shift`, `hold-budget`, `unit`, `check-tests`), then the whole sign-off; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make signoff` | every stage to GDS and the hand-off views, the project's own checks (`checks`, `check-withdrawn`, `place-check`, `final-check`, `final-clock-report`, `scan-shift`, `hold-budget`, `unit`, `formal`, `check-tests`), then the whole sign-off; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
 | `make hold-budget`, `make hold-margins`, `make slew-margins` | hold buffers by stage and final logic area against the release 1.1 budgets; the change of FF hold slack endpoint by endpoint from placement estimate to global route to extraction, and of the scan-shift reset paths; the change of slew at the load pins from global route to extraction |
 | `make unit` | the unit benches (settings, infrastructure, box-sum, solve, normalizer, upsampler, compositor) |
+| `make formal` | the k-induction proof that a start word reaches an idle reducer only while its stripe is committed (`tests/formal/`) |
 | `make commit-views`, `make handoff-reports` | copy the built LEF and Liberty into `views/`; quote a sign-off run's reports into runs/handoff-excerpts.txt |
 | `make unit-cells` | the synthesized cells of each unit |
 | `make stage-checksums` | a checksum of every stage output; with `COMPARE_WITH=other/build/rfc` the comparison with another build, naming the first stage that differs |
