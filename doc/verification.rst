@@ -399,6 +399,54 @@ its reset:
 ``tests/unit/mutants.sh`` does this for the three survivors of the mutation
 check that a unit can show (section "Mutation check").
 
+Formal proof
+------------
+
+The mutation check's survivor 110 holds ``committed`` at 1 in the reducer's
+``start_take``, and the testbench cannot tell it from the RTL. A proof with
+SymbiYosys shows that it is equivalent. In every state reached after a reset,
+a start word at the head of the skid buffer of an idle reducer (``!active``,
+``head_valid``, ``!took`` and ``head[26]``) comes with ``committed`` high. The
+term is therefore 1 whenever the rest of ``start_take`` is, and the mutant
+gives the same outputs as the RTL for every input sequence.
+
+The checker ``tests/formal/rfc_reducer_props.sv`` is bound into
+``rfc_reducer``, which is the top of the proof. Every input is free, except
+that ``rst`` is high in the first cycle and the stripe size (``width_low`` and
+``height_low``) does not change between two cycles with ``stripe_active``
+high. The top level guarantees the second, because ``rfc_settings`` loads a
+new copy only between two cycles in which no stripe is active or committed.
+The mutant is not equivalent without it. A bounded check of the RTL against
+the mutant with the size free finds a 1 x 1 stripe whose height reads 1,025
+in the cycle in which the port accepts its last word. The port then goes on
+counting while the reducer ends the stripe, and the next word with bit 31 set
+is accepted as a pixel. At the head of the idle reducer it waits forever in
+the RTL, while the mutant starts a stripe with it.
+
+The invariants relate the port's count to the reducer's. The port's position
+(``port_expect_start``, ``port_x`` and ``port_y``) must equal the reducer's
+(``!active``, ``{pair_x, second}`` and ``{row_low, odd_row}``) advanced over
+the words in the skid buffer by the port's own rule, and ``committed`` must be
+high exactly when one of those words is a start word. Together with two
+invariants of the buffer (a spare word only behind a head word, and ``ready``
+only with the spare entry empty) they are inductive at depth 1.
+
+=======  ===========================  ==========================================
+Task     Mode                         Result
+=======  ===========================  ==========================================
+prove    k-induction, depth 8         all six assertions proved, in about 1 s
+cover    cover, depth 36              a stripe start (cycle 4), a stripe end
+                                      (cycle 10) and a stripe end with the next
+                                      stripe committed (cycle 31), in about 25 s
+=======  ===========================  ==========================================
+
+``make formal`` runs both tasks through ``tests/formal/run.sh``, which prints
+``FORMAL PASS`` only when sby reports PASS for both, so an unknown result or a
+time-out fails. ``FORMAL_RTL=FILE`` proves a copy in place of
+``rtl/rfc_reducer.sv``. ``tests/checks/formal_test.sh`` plants a copy in which
+``committed`` is never set, and the base case then fails in cycle 3 on the
+start-word assertion and on the ``committed`` invariant.
+
 Release 1.2 testbench
 ---------------------
 
