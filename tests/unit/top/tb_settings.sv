@@ -152,17 +152,20 @@ module tb_settings;
   localparam int HEIGHT_INDEX = 4;
   localparam int REGULARIZATION_INDEX = 5;
   localparam int BLUR_INDEX = 6;
+  localparam int VIEW_INDEX = 7;
+  localparam logic [31:0] ID_VALUE = 32'h5246_4302;
 
-  longint model [7];
+  longint model [8];
 
   function automatic void model_reset();
-    model[ID_INDEX] = 64'h5246_4301;
+    model[ID_INDEX] = longint'(ID_VALUE);
     model[CONTROL_INDEX] = 1;
     model[STATUS_INDEX] = 0;
     model[WIDTH_INDEX] = 512;
     model[HEIGHT_INDEX] = 512;
     model[REGULARIZATION_INDEX] = 2601;
     model[BLUR_INDEX] = 256;
+    model[VIEW_INDEX] = 0;
   endfunction
 
   function automatic longint bounded(longint value, longint low, longint high);
@@ -178,12 +181,13 @@ module tb_settings;
       HEIGHT_INDEX: return bounded(value, 32, 4094) / 2 * 2;
       REGULARIZATION_INDEX: return bounded(value, 64, 65535);
       BLUR_INDEX: return bounded(value, 0, 256);
+      VIEW_INDEX: return value % 4;
       default: return model[index];
     endcase
   endfunction
 
   function automatic int index_of(logic [11:0] address);
-    if (address[11:2] > 6) return -1;
+    if (address[11:2] > 7) return -1;
     return int'(address[11:2]);
   endfunction
 
@@ -379,12 +383,13 @@ module tb_settings;
     expected.height_low = 11'(model[HEIGHT_INDEX] / 2);
     expected.regularization = 16'(model[REGULARIZATION_INDEX]);
     expected.blur = 9'(model[BLUR_INDEX]);
+    expected.view = 2'(model[VIEW_INDEX]);
     return expected;
   endfunction
 
   function automatic string show(settings_t value);
-    return $sformatf("enable %0d width %0d height %0d regularization %0d blur %0d", value.enable,
-                     2 * value.width_low, 2 * value.height_low, value.regularization, value.blur);
+    return $sformatf("enable %0d width %0d height %0d regularization %0d blur %0d view %0d", value.enable,
+                     2 * value.width_low, 2 * value.height_low, value.regularization, value.blur, value.view);
   endfunction
 
   task automatic core_cycles(int count);
@@ -464,13 +469,14 @@ module tb_settings;
   end
 
   // Cases
-  localparam logic [11:0] WRITABLE [5] = '{12'h004, 12'h00c, 12'h010, 12'h014, 12'h018};
+  localparam int WRITABLE_COUNT = 6;
+  localparam logic [11:0] WRITABLE [WRITABLE_COUNT] = '{12'h004, 12'h00c, 12'h010, 12'h014, 12'h018, 12'h01c};
 
   task automatic case_power_up();
     int waited = 0;
     model_reset();
     fabric_reset(8);
-    run('{read_expect(12'h000, 32'h5246_4301, '1, "ID in the first cycle after reset")});
+    run('{read_expect(12'h000, ID_VALUE, '1, "ID in the first cycle after reset")});
     #3.1;
     core_rst_n = 1'b1;
     monitor_on = 1'b1;
@@ -587,6 +593,14 @@ module tb_settings;
     limit_case(12'h018, 32'd256, 32'h0000_0001, 3'd0, 32'd256);
     limit_case(12'h018, 32'd256, 32'h0000_0000, 3'd0, 32'd256);
     limit_case(12'h018, 32'd255, 32'h0000_0007, 3'd0, 32'd7);
+    limit_case(12'h01c, 32'd0, 32'hffff_ffff, 3'd2, 32'd3);
+    limit_case(12'h01c, 32'd1, 32'h0000_0006, 3'd2, 32'd2);
+    limit_case(12'h01c, 32'd3, 32'h0000_00fc, 3'd0, 32'd0);
+    limit_case(12'h01c, 32'd2, 32'h0000_0301, 3'd1, 32'd1);
+    limit_case(12'h01d, 32'd2, 32'h0000_ff00, 3'd0, 32'd2);
+    limit_case(12'h01e, 32'd1, 32'hffff_0000, 3'd1, 32'd1);
+    limit_case(12'h01f, 32'd3, 32'hfc00_0000, 3'd0, 32'd3);
+    limit_case(12'h01c, 32'd1, 32'h0000_0105, 3'd2, 32'd1);
     settle_and_compare("limits");
   endtask
 
@@ -595,7 +609,7 @@ module tb_settings;
     access_t accesses[$];
     accesses.push_back(write(12'h000, 32'h0));
     accesses.push_back(write(12'h008, 32'hffff_ffff));
-    accesses.push_back(write(12'h01c, 32'hffff_ffff));
+    accesses.push_back(write(12'h020, 32'hffff_ffff));
     accesses.push_back(write(12'h10c, 32'd64));
     accesses.push_back(write(12'h80c, 32'd64));
     accesses.push_back(noise(ACCESS_UNSELECTED, 12'h00c, 32'd96));
@@ -608,6 +622,7 @@ module tb_settings;
     accesses.push_back(read(12'h00c));
     accesses.push_back(read(12'h004));
     accesses.push_back(read(12'h01c));
+    accesses.push_back(read(12'h020));
     accesses.push_back(read(12'h10c));
     run(accesses);
     flush();
@@ -627,7 +642,7 @@ module tb_settings;
           accesses.push_back(idle());
           accesses.push_back(read(WRITABLE[position], 3'($urandom_range(0, 2))));
           accesses.push_back(write(address, $urandom() & 32'h0000_ffff, 3'(size)));
-          accesses.push_back(read(WRITABLE[(position + 1) % 5]));
+          accesses.push_back(read(WRITABLE[(position + 1) % WRITABLE_COUNT]));
         end
       end
     end
@@ -640,6 +655,11 @@ module tb_settings;
           write(12'h018, 32'd5), write(12'h014, 32'd777), read_expect(12'h018, 32'd5, '1, "BLUR beside a REGULARIZATION write"),
           write(12'h004, 32'd0), read_expect(12'h004, 32'd0, '1, "forwarded CONTROL"),
           write(12'h004, 32'd1), read_expect(12'h004, 32'd1, '1, "forwarded CONTROL set"),
+          write(12'h01c, 32'd2), read_expect(12'h01c, 32'd2, '1, "forwarded VIEW"),
+          write(12'h01c, 32'd1), idle(), read_expect(12'h01c, 32'd1, '1, "VIEW after an idle cycle"),
+          write(12'h01c, 32'h0000_0300, 3'd1), read_expect(12'h01c, 32'd0, '1, "forwarded VIEW halfword"),
+          write(12'h01d, 32'h0000_0300, 3'd0), read_expect(12'h01c, 32'd0, '1, "VIEW beside a lane 1 write"),
+          write(12'h01c, 32'd3), write(12'h018, 32'd9), read_expect(12'h01c, 32'd3, '1, "VIEW beside a BLUR write"),
           write(12'h008, 32'h3)});
     flush();
     settle("forwarding");
@@ -692,19 +712,20 @@ module tb_settings;
     settings_t kept;
     int takes_before;
     run('{write(12'h00c, 32'd200), write(12'h010, 32'd1000), write(12'h014, 32'd5000), write(12'h018, 32'd99),
-          write(12'h004, 32'd1)});
+          write(12'h004, 32'd1), write(12'h01c, 32'd2)});
     flush();
     settle_and_compare("fabric reset: before");
     kept = settings;
     takes_before = takes;
     set_stripe_active(1'b1);
-    run('{write(12'h010, 32'd64)});
+    run('{write(12'h010, 32'd64), write(12'h01c, 32'd3)});
     flush();
     while (!request_sync) @(negedge core_clk);
-    run('{write(12'h018, 32'd7)});
+    run('{write(12'h018, 32'd7), write(12'h01c, 32'd1)});
     status_expect(2'b11, "fabric reset: PENDING again behind the request");
     fabric_reset(3);
-    run('{read_expect(12'h010, 32'd512, '1, "fabric reset: HEIGHT at its reset value")});
+    run('{read_expect(12'h010, 32'd512, '1, "fabric reset: HEIGHT at its reset value"),
+          read_expect(12'h01c, 32'd0, '1, "fabric reset: VIEW at its reset value")});
     flush();
     repeat (10) step(idle());
     set_stripe_active(1'b0);
@@ -717,12 +738,12 @@ module tb_settings;
 
   // Accesses in the first fabric cycle after the reset is released
   task automatic case_first_cycle();
-    run('{write(12'h00c, 32'd300), write(12'h018, 32'd3)});
+    run('{write(12'h00c, 32'd300), write(12'h018, 32'd3), write(12'h01c, 32'd2)});
     run('{read(12'h000)});
     flush();
     fabric_reset(4);
     run('{write(12'h00c, 32'd96), read_expect(12'h00c, 32'd96, '1, "write in the first cycle after reset"),
-          read_expect(12'h018, 32'd256, '1, "BLUR reset value")});
+          read_expect(12'h018, 32'd256, '1, "BLUR reset value"), read_expect(12'h01c, 32'd0, '1, "VIEW reset value")});
     flush();
     run('{write(12'h00c, 32'd300)});
     run('{read(12'h000)});
@@ -781,7 +802,7 @@ module tb_settings;
       access_t accesses[$];
       repeat ($urandom_range(1, 12)) begin
         int choice = $urandom_range(0, 9);
-        logic [11:0] address = WRITABLE[$urandom_range(0, 4)] | 12'($urandom_range(0, 3));
+        logic [11:0] address = WRITABLE[$urandom_range(0, WRITABLE_COUNT - 1)] | 12'($urandom_range(0, 3));
         logic [2:0] size = 3'($urandom_range(0, 2));
         address = address & ~12'((1 << size) - 1);
         if (choice < 5) accesses.push_back(write(address, $urandom() & 32'h0000_1fff, size));
