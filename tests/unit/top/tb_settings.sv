@@ -11,13 +11,14 @@ module tb_settings;
 
   always #1.25 fabric_clk = !fabric_clk;
 
+  realtime core_period = 1.0;
+
   initial begin
     automatic int core_period_ps = 1000;
-    automatic realtime core_half_period;
     void'($value$plusargs("core_period_ps=%d", core_period_ps));
-    core_half_period = core_period_ps / 2000.0;
+    core_period = core_period_ps / 1000.0;
     #0.37;
-    forever #(core_half_period) core_clk = !core_clk;
+    forever #(core_period / 2) core_clk = !core_clk;
   end
 
   // Stimulus
@@ -244,6 +245,7 @@ module tb_settings;
   } access_t;
 
   access_t     previous;
+  bit          write_ahead = 1'b0;
   logic [31:0] previous_expected;
   logic [31:0] previous_mask;
   logic [31:0] last_read;
@@ -347,6 +349,7 @@ module tb_settings;
       end
     end
     previous = access;
+    write_ahead = access.kind == ACCESS_WRITE && index_of(access.address) >= 0 && writable(index_of(access.address));
   endtask
 
   // Ends with an idle address phase, so that the bus stays quiet while the caller waits
@@ -437,16 +440,43 @@ module tb_settings;
   logic      take_stripe_active = 1'b0;
   logic      seen_acknowledge = 1'b0;
   logic      take_acknowledge = 1'b0;
+  logic      seen_request_sync = 1'b0;
   bit        monitor_on = 1'b0;
+  realtime   held_changed = 0;
+  realtime   take_edge = 0;
+  realtime   take_times [$];
+  realtime   held_times [$];
 
+  always @(held_settings) begin
+    held_changed = $realtime;
+    held_times.push_back($realtime);
+  end
+
+  always @(posedge acknowledge) begin
+    take_edge = $realtime;
+    take_times.push_back($realtime);
+  end
+
+  // The acknowledge may last a single cycle: a fabric reset drops the request
+  // at once, so request_sync can fall right after the take. Its own rule is
+  // checked apart from the copy's.
   always @(negedge core_clk) begin
     if (monitor_on) begin
       if (settings !== seen_settings) begin
         check(!take_stripe_active, "core settings change only without an active stripe");
-        check(acknowledge && seen_acknowledge && !take_acknowledge, "core settings change only at a take");
+        check(seen_acknowledge && !take_acknowledge, "core settings change only at a take");
       end
       if (acknowledge && !seen_acknowledge) begin
         takes++;
+        check(seen_request_sync, "a take only with the request up");
+        check(!settings_valid, "settings_valid low while the new copy loads");
+      end
+      if (seen_acknowledge && !acknowledge) begin
+        check(!seen_request_sync || rst, "acknowledge stays up until the request drops");
+      end
+      if (seen_acknowledge && !take_acknowledge) begin
+        check(held_changed < take_edge,
+              $sformatf("held settings stable from the take at %t to the copy, changed at %t", take_edge, held_changed));
       end
     end
     seen_settings = settings;
@@ -454,15 +484,33 @@ module tb_settings;
     seen_stripe_active = stripe_active;
     take_acknowledge = seen_acknowledge;
     seen_acknowledge = acknowledge;
+    seen_request_sync = request_sync;
   end
 
-  // The held set stays still while the request is up
+  // The held set stays still while the request is up. A transfer starts only
+  // in a cycle without a completing write, and not in the seven cycles after
+  // a fabric reset's release.
   settings_t seen_held;
   logic      seen_request = 1'b0;
+  int        transfers = 0;
+  int        since_reset = 1000;
+  bit        completing_write = 1'b0;
+  bit        write_before_edge = 1'b0;
+
+  always @(posedge fabric_clk) begin
+    since_reset <= fabric_rst_n ? since_reset + 1 : 0;
+    write_before_edge = completing_write;
+    completing_write = write_ahead;
+  end
 
   always @(negedge fabric_clk) begin
     if (monitor_on && seen_request && request) begin
       check(held_settings === seen_held, "held settings stable while the request is high");
+    end
+    if (request && !seen_request) begin
+      transfers++;
+      check(since_reset >= 8, $sformatf("transfer %0d fabric cycles after a fabric reset", since_reset));
+      check(!write_before_edge, "transfer raised in a cycle in which a write completes");
     end
     seen_held = held_settings;
     seen_request = request;
@@ -668,15 +716,32 @@ module tb_settings;
     settle_and_compare("forwarding");
   endtask
 
-  // A write whose data phase meets the raise of the request is carried by the next one
+  // Writes in back-to-back bus cycles go in one transfer, and an idle cycle ends the group
+  task automatic group_case(access_t accesses[$], int expected, string label);
+    int transfers_before = transfers;
+    int takes_before = takes;
+    settle({label, ": idle"});
+    transfers_before = transfers;
+    takes_before = takes;
+    run(accesses);
+    settle_and_compare(label);
+    check(transfers - transfers_before == expected && takes - takes_before == expected,
+          $sformatf("%s: %0d transfers and %0d takes, expected %0d", label, transfers - transfers_before,
+                    takes - takes_before, expected));
+  endtask
+
   task automatic case_back_to_back();
-    settle("back to back: idle");
-    run('{write(12'h00c, 32'd320), write(12'h010, 32'd640)});
-    settle_and_compare("back to back: two writes");
-    run('{write(12'h014, 32'd3000), write(12'h018, 32'd40), write(12'h004, 32'd0)});
-    settle_and_compare("back to back: three writes");
-    run('{write(12'h004, 32'd1), idle(), write(12'h00c, 32'd480)});
-    settle_and_compare("back to back: one idle cycle between");
+    group_case('{write(12'h00c, 32'd320), write(12'h010, 32'd640)}, 1, "back to back: two writes");
+    group_case('{write(12'h014, 32'd3000), write(12'h018, 32'd40), write(12'h004, 32'd0)}, 1,
+               "back to back: three writes");
+    group_case('{write(12'h004, 32'd1), idle(), write(12'h00c, 32'd480)}, 2, "back to back: one idle cycle between");
+    group_case('{write(12'h004, 32'd1), write(12'h00c, 32'd96), write(12'h010, 32'd200), write(12'h014, 32'd4000),
+                 write(12'h018, 32'd128), write(12'h01c, 32'd3)}, 1, "back to back: all six registers");
+    group_case('{write(12'h01c, 32'd1), read(12'h01c), write(12'h018, 32'd64)}, 2, "back to back: a read between");
+    group_case('{write(12'h01c, 32'd2), write(12'h000, 32'd0), write(12'h018, 32'd32)}, 2,
+               "back to back: an ID write between");
+    group_case('{write(12'h01c, 32'd2)}, 1, "back to back: VIEW with the value it holds");
+    group_case('{write(12'h01d, 32'h0000_0100, 3'd0)}, 1, "back to back: VIEW lane 1 write");
   endtask
 
   // An update written while a stripe is active waits for its end
@@ -736,6 +801,69 @@ module tb_settings;
     status_expect(2'b00, "fabric reset: STATUS clear");
   endtask
 
+  // A one-cycle fabric reset that drops a request around the core's take, at
+  // every phase of the two clocks. The request rises two cycles after the last
+  // write's data phase and is up for delay + 1 cycles. The core ends with the set it held or the
+  // dropped one, and a write right after the release reaches it whole.
+  task automatic case_reset_take();
+    int      late_takes = 0;
+    realtime least_margin = 1.0e6;
+    for (int round = 0; round < 280; round++) begin
+      begin
+        int delay = round / 28;
+        int phase = round % 14;
+        bit write_after = round % 28 >= 14;
+        string label = $sformatf("reset at a take, delay %0d phase %0d%s", delay, phase, write_after ? " write" : "");
+        realtime reset_edge;
+        int transfers_before;
+        settings_t kept;
+        settings_t offered;
+        settle({label, ": before"});
+        kept = settings;
+        transfers_before = transfers;
+        repeat (phase) step(idle());
+        step(write(12'h018, 32'(delay + 16 * phase)));
+        step(write(12'h01c, 32'(phase + 1)));
+        step(idle());
+        offered = model_settings();
+        repeat (delay + 1) step(idle());
+        step(idle(), 1'b0);
+        reset_edge = $realtime + 1.25;
+        #0.1;
+        check(transfers == transfers_before + 1, {label, ": one transfer raised before the reset"});
+        take_times.delete();
+        held_times.delete();
+        if (write_after) begin
+          step(write(12'h01c, 32'(delay)));
+          step(write(12'h00c, 32'(64 + 2 * delay)));
+        end
+        step(idle());
+        settle(label);
+        if (write_after) begin
+          check_core(model_settings(), label);
+        end else begin
+          check(settings === kept || settings === offered,
+                {label, ": core holds ", show(settings), ", not ", show(kept), " or ", show(offered)});
+          check(!u_registers.pending && !request, {label, ": no transfer after the reset"});
+        end
+
+        // A take of the dropped request, and the time from its copy to the next change of the held set
+        if (take_times.size() > 0 && take_times[0] < reset_edge + 20.0) begin
+          realtime copy_edge = take_times[0] + core_period;
+          late_takes++;
+          foreach (held_times[position]) begin
+            if (held_times[position] > take_times[0] && held_times[position] - copy_edge < least_margin) begin
+              least_margin = held_times[position] - copy_edge;
+            end
+          end
+        end
+      end
+    end
+    $display("reset at a take: %0d takes of a dropped request, held set changed at least %.3f ns after their copies",
+             late_takes, least_margin);
+    check(late_takes > 0, "reset at a take: the core took a dropped request at least once");
+  endtask
+
   // Accesses in the first fabric cycle after the reset is released
   task automatic case_first_cycle();
     run('{write(12'h00c, 32'd300), write(12'h018, 32'd3), write(12'h01c, 32'd2)});
@@ -767,7 +895,7 @@ module tb_settings;
     takes_before = takes;
     if (with_update) begin
       set_stripe_active(1'b1);
-      run('{write(12'h014, 32'd1234)});
+      run('{write(12'h014, 32'd1234), write(12'h01c, 32'd3)});
       flush();
       while (!request_sync) @(negedge core_clk);
       core_cycles($urandom_range(0, 6));
@@ -847,6 +975,7 @@ module tb_settings;
     case_stripe();
     case_fabric_reset_pending();
     case_first_cycle();
+    case_reset_take();
     core_reset("core reset", 1'b0);
     core_reset("core reset with an update", 1'b1);
     case_random(60);
