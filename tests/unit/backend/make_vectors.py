@@ -92,8 +92,8 @@ def tag_word(col, first_row, last_row, last_col, closes_previous, flush):
     return (flush << 12) | (first_row << 11) | (last_row << 10) | (last_col << 9) | (closes_previous << 8) | col
 
 
-def upsampler_vectors(rng, stripes, reset_after):
-    """Token lines: kind gap idle blur tag coefficients background.
+def upsampler_vectors(rng, views, stripes, reset_after):
+    """Token lines: kind gap idle blur view tag coefficients background.
 
     kind 0 is a token, 1 stops after the tokens so far, lets them drain and
     resets the unit while random tokens are in flight.
@@ -109,11 +109,12 @@ def upsampler_vectors(rng, stripes, reset_after):
 
     previous = None
     for index, (width, height, blur) in enumerate(plan):
+        view = views.randrange(4)
         cut = index == reset_after
-        # Stripes overlap only without a settings update, so with the same size and blur.
+        # Stripes overlap only without a settings update, so with the same size, blur and view.
         overlap = previous is not None and not previous["cut"] and index != 1 and (index % 2 == 0 or rng.random() < 0.3)
         if overlap:
-            width, height, blur = previous["width"], previous["height"], previous["blur"]
+            width, height, blur, view = previous["width"], previous["height"], previous["blur"], previous["view"]
         coefficients = stripe_coefficients(rng, width, height)
         backgrounds = [[(rng.randrange(256), rng.randrange(256), rng.randrange(256)) for _ in range(width)]
                        for _ in range(height)]
@@ -122,14 +123,15 @@ def upsampler_vectors(rng, stripes, reset_after):
             stats["drains"] += 1
             for x in range(previous["width"]):
                 tag = tag_word(x, rng.randrange(2), 0, int(x == previous["width"] - 1), 1, 1)
-                tokens.append((0, gap(rng), 0, previous["blur"], tag, rng.getrandbits(64), rng.getrandbits(24)))
+                tokens.append((0, gap(rng), 0, previous["blur"], previous["view"], tag, rng.getrandbits(64),
+                               rng.getrandbits(24)))
             sets += previous["sets"][-previous["width"]:]
         rows = rng.randint(5, height - 3) if cut else height
         for y in range(rows):
             for x in range(width):
                 idle = int(x == 0 and y == 0 and not overlap)
                 tag = tag_word(x, int(y == 0), int(y == height - 1), int(x == width - 1), int(y == 0 and overlap), 0)
-                tokens.append((0, gap(rng), idle, blur, tag, pack_coefficients(coefficients[y][x]),
+                tokens.append((0, gap(rng), idle, blur, view, tag, pack_coefficients(coefficients[y][x]),
                                pack_color(backgrounds[y][x])))
             if y == 0 and overlap:
                 sets += previous["sets"][-previous["width"]:]
@@ -137,26 +139,27 @@ def upsampler_vectors(rng, stripes, reset_after):
         stats["limits"] += sum(1 for row in averaged for values in row if 32767 in values or -32768 in values)
         stats["overlaps"] += int(overlap)
         stats["widest"] = max(stats["widest"], width)
-        stripe_sets = [(averaged[y][x], backgrounds[y][x], blur)
+        stripe_sets = [(averaged[y][x], backgrounds[y][x], blur, view)
                        for y in range(height) for x in range(width)]
         if cut:
             sets += stripe_sets[:(rows - 1) * width]
-            tokens.append((1, 0, 0, blur, 0, 0, 0))
+            tokens.append((1, 0, 0, blur, view, 0, 0, 0))
             previous = {"cut": True}
         else:
             sets += stripe_sets[:(height - 1) * width]
-            previous = {"cut": False, "width": width, "height": height, "blur": blur, "sets": stripe_sets}
+            previous = {"cut": False, "width": width, "height": height, "blur": blur, "view": view, "sets": stripe_sets}
 
     # Final drain
     for x in range(previous["width"]):
         tag = tag_word(x, 0, 0, int(x == previous["width"] - 1), 1, 1)
-        tokens.append((0, gap(rng), 0, previous["blur"], tag, rng.getrandbits(64), rng.getrandbits(24)))
+        tokens.append((0, gap(rng), 0, previous["blur"], previous["view"], tag, rng.getrandbits(64),
+                       rng.getrandbits(24)))
     sets += previous["sets"][-previous["width"]:]
     stats["drains"] += 1
 
-    token_lines = [f"{kind:x} {g:x} {idle:x} {blur:x} {tag:x} {coef:016x} {color:06x}"
-                   for kind, g, idle, blur, tag, coef, color in tokens]
-    set_lines = [f"{pack_coefficients(c):016x} {pack_color(color):06x} {blur:x}" for c, color, blur in sets]
+    token_lines = [f"{kind:x} {g:x} {idle:x} {blur:x} {view:x} {tag:x} {coef:016x} {color:06x}"
+                   for kind, g, idle, blur, view, tag, coef, color in tokens]
+    set_lines = [f"{pack_coefficients(c):016x} {pack_color(color):06x} {blur:x} {view:x}" for c, color, blur, view in sets]
     print(f"upsampler: {len(tokens)} tokens, {len(sets)} sets, {stats['overlaps']} overlapping stripes, "
           f"{stats['drains']} drains, widest {stats['widest']}, {stats['limits']} sets with an average at a limit")
     return token_lines, set_lines
@@ -184,16 +187,37 @@ def random_set(rng):
     return (a + (b,), background, blur)
 
 
-def compositor_vectors(rng, sets):
+def view_word(coefficient_set, pixel, view):
+    """The result word by the table of views, with the matte byte of the composite."""
+    composite = rfc_model.composite(coefficient_set, pixel)
+    matte = composite >> 24
+    if view == rfc_model.VIEW_PIXEL:
+        return matte << 24 | pixel & 0xFFFFFF
+    if view == rfc_model.VIEW_BACKGROUND:
+        return matte << 24 | pack_color(coefficient_set[1])
+    if view == rfc_model.VIEW_MATTE:
+        return matte * 0x01010101
+    return composite
+
+
+def compositor_vectors(rng, views, sets):
     set_lines = []
     pixel_lines = []
+    counts = [0] * 4
     for _ in range(sets):
         coefficient_set = random_set(rng)
         coefficients, background, blur = coefficient_set
-        set_lines.append(f"{pack_coefficients(coefficients):016x} {pack_color(background):06x} {blur:x}")
+        view = views.choice((0, 0, 1, 2, 3))
+        counts[view] += 1
+        set_lines.append(f"{pack_coefficients(coefficients):016x} {pack_color(background):06x} {blur:x} {view:x}")
         for _ in range(4):
             pixel = rng.getrandbits(32)
-            pixel_lines.append(f"{pixel:08x} {rfc_model.composite(coefficient_set, pixel):08x}")
+            expected = rfc_model.composite(coefficient_set, pixel, view)
+            if expected != view_word(coefficient_set, pixel, view):
+                sys.exit(f"model gives {expected:08x} in view {view} for pixel {pixel:08x}, "
+                         f"the table {view_word(coefficient_set, pixel, view):08x}")
+            pixel_lines.append(f"{pixel:08x} {expected:08x}")
+    print(f"compositor: {sets} sets, by view {counts}")
     return set_lines, pixel_lines
 
 
@@ -210,15 +234,17 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     rng = random.Random(args.seed)
+    # Views come from a generator of their own, so the other draws stay those of release 1.1
+    views = random.Random(args.seed + 1_000_003)
     os.makedirs(args.out, exist_ok=True)
 
     write(os.path.join(args.out, "normalizer.txt"), normalizer_vectors(rng, 3000))
 
-    token_lines, set_lines = upsampler_vectors(rng, stripes=10, reset_after=5)
+    token_lines, set_lines = upsampler_vectors(rng, views, stripes=10, reset_after=5)
     write(os.path.join(args.out, "upsampler_tokens.txt"), token_lines)
     write(os.path.join(args.out, "upsampler_sets.txt"), set_lines)
 
-    set_lines, pixel_lines = compositor_vectors(rng, 3000)
+    set_lines, pixel_lines = compositor_vectors(rng, views, 3000)
     write(os.path.join(args.out, "compositor_sets.txt"), set_lines)
     write(os.path.join(args.out, "compositor_pixels.txt"), pixel_lines)
 

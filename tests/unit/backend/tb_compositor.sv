@@ -1,4 +1,4 @@
-// Unit testbench of the compositor against the model's composite
+// Unit testbench of the compositor against the model's composite and the arithmetic of the views
 `timescale 1ns / 1ps
 
 module tb_compositor;
@@ -42,7 +42,7 @@ module tb_compositor;
   // Vectors
   int          set_total;
   int          pixel_total;
-  logic [96:0] sets [];
+  logic [98:0] sets [];
   logic [31:0] pixels [];
   logic [31:0] expected [];
 
@@ -58,6 +58,7 @@ module tb_compositor;
     logic [63:0] coefficients;
     logic [23:0] color;
     logic [8:0]  blur;
+    logic [1:0]  view;
     file = $fopen(SETS, "r");
     if (file == 0) begin
       stop($sformatf("cannot open %s", SETS));
@@ -65,11 +66,11 @@ module tb_compositor;
     fields = $fscanf(file, "%d\n", set_total);
     sets = new[set_total];
     for (int index = 0; index < set_total; index++) begin
-      fields = $fscanf(file, "%h %h %h\n", coefficients, color, blur);
-      if (fields != 3) begin
+      fields = $fscanf(file, "%h %h %h %h\n", coefficients, color, blur, view);
+      if (fields != 4) begin
         stop($sformatf("set %0d has %0d fields", index, fields));
       end
-      sets[index] = {coefficients, color, blur};
+      sets[index] = {view, coefficients, color, blur};
     end
     $fclose(file);
     file = $fopen(PIXELS, "r");
@@ -90,6 +91,32 @@ module tb_compositor;
       stop("pixel and set counts do not match");
     end
   end
+
+  // Result word by the specification: the blend and matte of section
+  // "Compositor", and bits 23:0 of views 1 to 3 by the table of "Output views"
+  function automatic logic [31:0] reference(coefficient_set_t set, logic [31:0] pixel);
+    longint color [3];
+    longint background [3];
+    longint alpha;
+    logic [7:0] matte;
+    logic [7:0] out [3];
+    color = '{longint'(pixel[23:16]), longint'(pixel[15:8]), longint'(pixel[7:0])};
+    background = '{longint'(set.background.r), longint'(set.background.g), longint'(set.background.b)};
+    alpha = (longint'(set.coefficients.a_r) * color[0] + longint'(set.coefficients.a_g) * color[1]
+             + longint'(set.coefficients.a_b) * color[2] + longint'(set.coefficients.b) * 256 + 128) >>> 8;
+    alpha = (alpha < 0) ? 0 : (alpha > 256) ? 256 : alpha;
+    matte = (alpha > 255) ? 8'd255 : 8'(alpha);
+    for (int channel = 0; channel < 3; channel++) begin
+      case (set.view)
+        VIEW_PIXEL: out[channel] = 8'(color[channel]);
+        VIEW_BACKGROUND: out[channel] = 8'(background[channel]);
+        VIEW_MATTE: out[channel] = matte;
+        default: out[channel] = 8'(color[channel] + (((256 - alpha) * longint'(set.blur)
+                                   * (background[channel] - color[channel]) + 32768) >>> 16));
+      endcase
+    end
+    return {matte, out[0], out[1], out[2]};
+  endfunction
 
   // Traffic mood, changed every few hundred cycles: how often sets come,
   // compose pixels are offered and results are taken
@@ -123,6 +150,7 @@ module tb_compositor;
   int streak = 0;
   int longest_streak = 0;
   int lows = 0;
+  int by_view [4] = '{0, 0, 0, 0};
   int accept_cycle [int];
   int accept_lows [int];
   bit ready_before = 1'b0;
@@ -172,6 +200,12 @@ module tb_compositor;
           fail($sformatf("pixel %0d: result %08h, expected %08h (pixel %08h, set %025h)", next_result, result_data,
                          expected[next_result], pixels[next_result], sets[next_result / 4]));
         end
+        if (result_data != reference(sets[next_result / 4], pixels[next_result])) begin
+          fail($sformatf("pixel %0d: result %08h, by the specification %08h (pixel %08h, set %025h)", next_result,
+                         result_data, reference(sets[next_result / 4], pixels[next_result]), pixels[next_result],
+                         sets[next_result / 4]));
+        end
+        by_view[sets[next_result / 4][98:97]]++;
         latency = cycle - accept_cycle[next_result];
         if (lows == accept_lows[next_result]) begin
           if (latency != LATENCY) begin
@@ -217,7 +251,7 @@ module tb_compositor;
       next_push++;
     end else begin
       set_valid <= 1'b0;
-      set_data <= 97'({$urandom, $urandom, $urandom, $urandom});
+      set_data <= 99'({$urandom, $urandom, $urandom, $urandom});
     end
     if (!held_valid && next_pixel < pixel_total) begin
       held_valid = ($urandom_range(1, 100) <= compose_percent);
@@ -231,6 +265,13 @@ module tb_compositor;
     end
     result_ready <= ($urandom_range(1, 100) <= ready_percent);
   endtask
+
+  // The port is not ready while the reset is asserted
+  always @(negedge clk) begin
+    if (rst && compose_ready !== 1'b0) begin
+      fail("compose_ready high in reset");
+    end
+  end
 
   // Cycle engine. A core reset comes in the middle of the traffic; the sets
   // pushed before it and their pixels are dropped.
@@ -296,8 +337,10 @@ module tb_compositor;
     wait (done);
     $display("compositor: %0d sets, %0d results, %0d at exactly %0d cycles, longest %0d, %0d resets",
              set_total, results, exact, LATENCY, worst, resets);
-    $display("compositor: longest run of one pixel a cycle %0d, %0d errors", longest_streak, errors);
-    if (errors == 0 && resets == 1 && exact > pixel_total / 4 && longest_streak >= 64 && LATENCY <= LATENCY_LIMIT) begin
+    $display("compositor: longest run of one pixel a cycle %0d, results by view %0d %0d %0d %0d, %0d errors",
+             longest_streak, by_view[0], by_view[1], by_view[2], by_view[3], errors);
+    if (errors == 0 && resets == 1 && exact > pixel_total / 4 && longest_streak >= 64 && LATENCY <= LATENCY_LIMIT
+        && by_view[0] > 0 && by_view[1] > 0 && by_view[2] > 0 && by_view[3] > 0) begin
       $display("TEST PASS");
     end else begin
       $display("TEST FAIL");

@@ -87,12 +87,14 @@ module tb_upsampler;
   int          gaps [];
   logic        idles [];
   logic [8:0]  blurs [];
+  logic [1:0]  views [];
   logic [12:0] tags [];
   logic [63:0] token_coefficients [];
   logic [23:0] token_colors [];
   logic [63:0] set_coefficients [];
   logic [23:0] set_colors [];
   logic [8:0]  set_blurs [];
+  logic [1:0]  set_views [];
 
   task automatic stop(input string message);
     $display("ERROR: %s", message);
@@ -112,13 +114,14 @@ module tb_upsampler;
     gaps = new[token_total];
     idles = new[token_total];
     blurs = new[token_total];
+    views = new[token_total];
     tags = new[token_total];
     token_coefficients = new[token_total];
     token_colors = new[token_total];
     for (int index = 0; index < token_total; index++) begin
-      fields = $fscanf(file, "%h %h %h %h %h %h %h\n", kinds[index], gaps[index], idles[index], blurs[index],
-                       tags[index], token_coefficients[index], token_colors[index]);
-      if (fields != 7) begin
+      fields = $fscanf(file, "%h %h %h %h %h %h %h %h\n", kinds[index], gaps[index], idles[index], blurs[index],
+                       views[index], tags[index], token_coefficients[index], token_colors[index]);
+      if (fields != 8) begin
         stop($sformatf("token %0d has %0d fields", index, fields));
       end
     end
@@ -131,9 +134,11 @@ module tb_upsampler;
     set_coefficients = new[set_total];
     set_colors = new[set_total];
     set_blurs = new[set_total];
+    set_views = new[set_total];
     for (int index = 0; index < set_total; index++) begin
-      fields = $fscanf(file, "%h %h %h\n", set_coefficients[index], set_colors[index], set_blurs[index]);
-      if (fields != 3) begin
+      fields = $fscanf(file, "%h %h %h %h\n", set_coefficients[index], set_colors[index], set_blurs[index],
+                       set_views[index]);
+      if (fields != 4) begin
         stop($sformatf("set %0d has %0d fields", index, fields));
       end
     end
@@ -237,10 +242,11 @@ module tb_upsampler;
       if (!ignore_sets) begin
         if (next_set >= set_total) begin
           fail("more sets than expected");
-        end else if (set_data != {set_coefficients[next_set], set_colors[next_set], set_blurs[next_set]}) begin
-          fail($sformatf("set %0d is %016h %06h %0d, expected %016h %06h %0d", next_set, set_data.coefficients,
-                         set_data.background, set_data.blur, set_coefficients[next_set], set_colors[next_set],
-                         set_blurs[next_set]));
+        end else if (set_data != {set_views[next_set], set_coefficients[next_set], set_colors[next_set],
+                                  set_blurs[next_set]}) begin
+          fail($sformatf("set %0d is %016h %06h %0d view %0d, expected %016h %06h %0d view %0d", next_set,
+                         set_data.coefficients, set_data.background, set_data.blur, set_data.view,
+                         set_coefficients[next_set], set_colors[next_set], set_blurs[next_set], set_views[next_set]));
         end
         next_set++;
       end
@@ -319,8 +325,9 @@ module tb_upsampler;
     end
     if (idles[next_token]) begin
       settings.blur <= blurs[next_token];
-    end else if (settings.blur != blurs[next_token]) begin
-      fail("vectors change blur without a drain");
+      settings.view <= views[next_token];
+    end else if (settings.blur != blurs[next_token] || settings.view != views[next_token]) begin
+      fail("vectors change blur or view without a drain");
     end
     issue(tags[next_token], token_coefficients[next_token], token_colors[next_token]);
     gap_loaded = 1'b0;
