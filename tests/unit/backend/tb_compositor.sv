@@ -13,7 +13,9 @@ module tb_compositor;
 
   always #0.5 clk = !clk;
 
-  logic             rst = 1'b1;
+  logic             rst;
+  logic             engine_reset = 1'b1;
+  logic             early_reset = 1'b0;
   logic             set_valid = 1'b0;
   coefficient_set_t set_data = '0;
   logic             set_taken;
@@ -23,6 +25,8 @@ module tb_compositor;
   logic             result_valid;
   logic [31:0]      result_data;
   logic             result_ready = 1'b0;
+
+  assign rst = engine_reset | early_reset;
 
   rfc_compositor dut (
     .clk           (clk),
@@ -266,15 +270,10 @@ module tb_compositor;
     result_ready <= ($urandom_range(1, 100) <= ready_percent);
   endtask
 
-  // The port is not ready while the reset is asserted
-  always @(negedge clk) begin
-    if (rst && compose_ready !== 1'b0) begin
-      fail("compose_ready high in reset");
-    end
-  end
-
   // Cycle engine. A core reset comes in the middle of the traffic; the sets
-  // pushed before it and their pixels are dropped.
+  // pushed before it and their pixels are dropped. It is asserted between two
+  // edges, as the reset synchronizer asserts it, and while compose_ready is
+  // high, so that the port's ready must fall without an edge.
   int boot = 3;
   int hold = 0;
   int resets = 0;
@@ -283,17 +282,36 @@ module tb_compositor;
   int last_results = 0;
   int last_accepted = 0;
   bit done = 1'b0;
+  bit reset_started = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst && compose_ready !== 1'b0) begin
+      fail("compose_ready high in reset");
+    end
+    if (engine_reset) begin
+      early_reset <= 1'b0;
+    end
+    if (resets == 0 && hold == 0 && !rst && !reset_started && next_push >= set_total / 2 && results > 100
+        && compose_ready) begin
+      early_reset <= 1'b1;
+      reset_started = 1'b1;
+      #0.01;
+      if (compose_ready !== 1'b0) begin
+        fail("compose_ready high after the reset's assertion");
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (boot > 0) begin
       boot--;
       if (boot == 0) begin
-        rst <= 1'b0;
+        engine_reset <= 1'b0;
       end
     end else if (hold > 0) begin
       hold--;
       if (hold == 0) begin
-        rst <= 1'b0;
+        engine_reset <= 1'b0;
         resets++;
         cycle += 2;
         if (result_valid || compose_ready || set_taken) begin
@@ -310,9 +328,10 @@ module tb_compositor;
         accept_lows.delete();
         cycle_end();
       end
-    end else if (resets == 0 && next_push == set_total / 2 && results > 100) begin
+    end else if (reset_started) begin
+      reset_started = 1'b0;
+      engine_reset <= 1'b1;
       hold = 2;
-      rst <= 1'b1;
       set_valid <= 1'b0;
       compose_valid <= 1'b0;
     end else if (!done) begin
