@@ -847,8 +847,9 @@ module tb_settings;
           check(!u_registers.pending && !request, {label, ": no transfer after the reset"});
         end
 
-        // A take of the dropped request, and the time from its copy to the next change of the held set
-        if (take_times.size() > 0 && take_times[0] < reset_edge + 20.0) begin
+        // A take of the dropped request, which comes within three core cycles of the reset, and the time from
+        // its copy to the next change of the held set
+        if (take_times.size() > 0 && take_times[0] < reset_edge + 3 * core_period) begin
           realtime copy_edge = take_times[0] + core_period;
           late_takes++;
           foreach (held_times[position]) begin
