@@ -801,61 +801,61 @@ module tb_settings;
     status_expect(2'b00, "fabric reset: STATUS clear");
   endtask
 
-  // A one-cycle fabric reset that drops a request around the core's take, at
-  // every phase of the two clocks. The request rises two cycles after the last
-  // write's data phase and is up for delay + 1 cycles. The core ends with the set it held or the
-  // dropped one, and a write right after the release reaches it whole.
+  // A one-cycle fabric reset that drops a request around the core's take. The
+  // request is up for delay + 1 fabric cycles before the reset, and the idle
+  // cycles of phase move the fabric edges against the core edges. The core
+  // ends with the set it held or the dropped one, and writes right after the
+  // release reach it whole.
   task automatic case_reset_take();
     int      late_takes = 0;
     realtime least_margin = 1.0e6;
     for (int round = 0; round < 280; round++) begin
-      begin
-        int delay = round / 28;
-        int phase = round % 14;
-        bit write_after = round % 28 >= 14;
-        string label = $sformatf("reset at a take, delay %0d phase %0d%s", delay, phase, write_after ? " write" : "");
-        realtime reset_edge;
-        int transfers_before;
-        settings_t kept;
-        settings_t offered;
-        settle({label, ": before"});
-        kept = settings;
-        transfers_before = transfers;
-        repeat (phase) step(idle());
-        step(write(12'h018, 32'(delay + 16 * phase)));
-        step(write(12'h01c, 32'(phase + 1)));
-        step(idle());
-        offered = model_settings();
-        repeat (delay + 1) step(idle());
-        step(idle(), 1'b0);
-        reset_edge = $realtime + 1.25;
-        #0.1;
-        check(transfers == transfers_before + 1, {label, ": one transfer raised before the reset"});
-        take_times.delete();
-        held_times.delete();
-        if (write_after) begin
-          step(write(12'h01c, 32'(delay)));
-          step(write(12'h00c, 32'(64 + 2 * delay)));
-        end
-        step(idle());
-        settle(label);
-        if (write_after) begin
-          check_core(model_settings(), label);
-        end else begin
-          check(settings === kept || settings === offered,
-                {label, ": core holds ", show(settings), ", not ", show(kept), " or ", show(offered)});
-          check(!u_registers.pending && !request, {label, ": no transfer after the reset"});
-        end
+      int        delay = round / 28;
+      int        phase = round % 14;
+      bit        write_after = round % 28 >= 14;
+      string     label = $sformatf("reset at a take, delay %0d phase %0d%s", delay, phase, write_after ? " write" : "");
+      realtime   reset_edge;
+      int        transfers_before;
+      settings_t kept;
+      settings_t offered;
 
-        // A take of the dropped request, which comes within three core cycles of the reset, and the time from
-        // its copy to the next change of the held set
-        if (take_times.size() > 0 && take_times[0] < reset_edge + 3 * core_period) begin
-          realtime copy_edge = take_times[0] + core_period;
-          late_takes++;
-          foreach (held_times[position]) begin
-            if (held_times[position] > take_times[0] && held_times[position] - copy_edge < least_margin) begin
-              least_margin = held_times[position] - copy_edge;
-            end
+      settle({label, ": before"});
+      kept = settings;
+      transfers_before = transfers;
+      repeat (phase) step(idle());
+      step(write(12'h018, 32'(delay + 16 * phase)));
+      step(write(12'h01c, 32'(phase + 1)));
+      step(idle());
+      offered = model_settings();
+      repeat (delay + 1) step(idle());
+      step(idle(), 1'b0);
+      reset_edge = $realtime + 1.25;
+      #0.1;
+      check(transfers == transfers_before + 1, {label, ": one transfer raised before the reset"});
+      take_times.delete();
+      held_times.delete();
+
+      if (write_after) begin
+        step(write(12'h01c, 32'(delay)));
+        step(write(12'h00c, 32'(64 + 2 * delay)));
+      end
+      step(idle());
+      settle(label);
+      if (write_after) begin
+        check_core(model_settings(), label);
+      end else begin
+        check(settings === kept || settings === offered,
+              {label, ": core holds ", show(settings), ", not ", show(kept), " or ", show(offered)});
+        check(!u_registers.pending && !request, {label, ": no transfer after the reset"});
+      end
+
+      // Take of the dropped request, at most three core cycles after the reset
+      if (take_times.size() > 0 && take_times[0] < reset_edge + 3 * core_period) begin
+        realtime copy_edge = take_times[0] + core_period;
+        late_takes++;
+        foreach (held_times[position]) begin
+          if (held_times[position] > take_times[0] && held_times[position] - copy_edge < least_margin) begin
+            least_margin = held_times[position] - copy_edge;
           end
         end
       end
