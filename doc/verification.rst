@@ -399,6 +399,44 @@ its reset:
 ``tests/unit/mutants.sh`` does this for the three survivors of the mutation
 check that a unit can show (section "Mutation check").
 
+For release 1.2 the settings bench models VIEW (reset 0, bits 1:0 of byte
+lane 0) and expects ID 52464302h, and the back-end benches give every
+upsampler stripe and compositor set a view from a random generator of its own,
+so the other vectors stay those of release 1.1. The compositor's results are
+compared with the model and, apart from it, with the blend of section
+"Compositor" and the table of "Output views" of the block specification, and
+the bench passes only if all four views were checked. The settings bench
+checks the mended handshake:
+
+* the request never rises in a cycle in which a settings write completes, and
+  each group of back-to-back writes gives exactly one transfer and one take;
+* no transfer starts before the eighth fabric edge after a fabric reset's
+  release, and a sweep of one-cycle fabric resets over the life of a request
+  (1 to 10 fabric cycles, 14 clock phases, with and without writes after the
+  release) ends with the core holding a whole set;
+* the held set never changes between the edge of a take and the copy one core
+  cycle later, which is the property that the quiet cycles after a fabric
+  reset protect;
+* ``settings_valid`` is low in the cycle in which a copy loads.
+
+The compositor bench asserts the core reset between two edges while
+``compose_ready`` is high, and the ready must fall at once. Each of these
+checks was seen failing on a copy of the RTL with its mend taken out (the
+raise without its write term, the quiet counter starting at 0 or 2,
+``settings_valid`` without the load term, ``compose_ready`` without the reset
+gate) and on copies with the view forcing or the upsampler's view broken. A
+copy that takes the held view from ``view_next`` instead of ``view`` passes,
+and it is equivalent, because no transfer starts in a cycle in which a write
+completes.
+
+The quiet cycles after a fabric reset assume that ``fabric_clk`` is not
+faster than ``core_clk``. The settings bench also runs the core at 7 ns
+against the 2.5 ns fabric clock, outside that range, and passes there, with
+the held set changing at least 5.4 ns after a copy. Run by hand with the core
+at 8 ns, it fails (five errors, the held set changing 3.6 ns before a copy),
+so the mend holds up to a core period of about three fabric periods. That run
+is not part of ``make unit``.
+
 Formal proof
 ------------
 
