@@ -169,3 +169,62 @@ apply, and runs/view-eco.rst keeps them with the ECO's attempts.
        changed between back-to-back stripes in mid-traffic, the set FIFO
        holding sets of both stripes, every result word checked against its
        own stripe's view)
+
+Release 1.2: settings handshake and readies
+-------------------------------------------
+
+Four faults of the settings handshake and of the readies at a core reset were
+found at the ports of release 1.2's first RTL, at six and at seven solve
+multipliers, and are mended in the RTL. The third cannot show in a zero-delay
+simulation, so its check is a property of the unit bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The guide port's ready is a register, so a start word can be accepted
+       in the cycle after a settings write has made ``start_allowed`` fall.
+       The word then waited inside the block with the stripe not yet active,
+       the core took the update, and the stripe ran with the new size or
+       stood still with ENABLE clear while BUSY read 0.
+     - high
+     - A start word that the port accepts commits its stripe. It starts at
+       the head of the buffer without ``start_allowed``, counts as active
+       from the accepting edge, and the take also waits while the port may
+       accept a start word.
+     - ``early +then=start_enable``, ``registers +then=start_group``, the
+       formal proof of the reducer
+   * - H2
+     - A transfer started at the first write of a group, so back-to-back
+       writes travelled in two transfers, and a fabric reset between them left
+       the core with part of the group.
+     - high
+     - A transfer starts only in a cycle in which no write completes, so one
+       transfer carries the group.
+     - ``odd_sizes +then=group_fabric_reset``, settings unit bench (one
+       transfer and one take per group)
+   * - H3
+     - A fabric reset drops the request at once, but the core can still take
+       it for up to three core cycles. The register block raised the next
+       transfer one fabric cycle later and changed the held set while the core
+       copied it.
+     - high
+     - No transfer starts in the seven fabric cycles after the reset's
+       release, which covers the take and the copy while ``fabric_clk`` is
+       not faster than ``core_clk``.
+     - settings unit bench (held set stable from take to copy, no transfer
+       in the quiet cycles, a sweep of fabric resets over a request)
+   * - H4
+     - ``guide_ready`` and ``compose_ready`` were reset synchronously, so
+       they were still high at the first core edge with ``core_rst_n`` low,
+       and a word moved into logic in reset.
+     - medium
+     - Both readies are gated by the synchronizer's output, which the reset
+       asserts asynchronously.
+     - ``solve_range +then=ready_reset``, compositor unit bench

@@ -161,9 +161,9 @@ Ports                                          Clock               Input delay  
 =============================================  ==================  =============  ==============  =====
 ``guide_*``, ``compose_*``, ``result_*``       ``core_clk``        400 ps         450 ps          func
 ``h*``                                         ``fabric_clk``      1.25 ns        1.25 ns         func
-resets, ``scan_en``, ``test_mode``,            that of their       400 ps         450 ps          func
-``scan_in``, ``scan_out``                      registers
-every port                                     that of its         400 ps         450 ps          shift
+resets, ``scan_in``, ``scan_out``             that of their       400 ps         450 ps          func
+                                               registers
+every port but ``scan_en`` and ``test_mode``   that of its         400 ps         450 ps          shift
                                                registers
 =============================================  ==================  =============  ==============  =====
 
@@ -175,6 +175,9 @@ drives 10 fF. ``fabric_rst_n`` and chain 15 are timed on ``fabric_clk``,
 ``core_rst_n`` and the other test ports on ``core_clk``. The block's own
 constraints time ``fabric_rst_n`` with the AHB-Lite delay of 1.25 ns and bound
 ``core_rst_n``, which no clock launches in the functional mode, to 1 ns.
+
+``scan_en`` and ``test_mode`` are constant in each mode and are not timed.
+The chip switches them at least @T@ before the next clock edge.
 
 A budget counts from the clock edge at the block's registers (their mean
 arrival), not at the clock pin. It therefore assumes that the chip's registers
