@@ -42,6 +42,10 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set qa [expr {$aspect * $row_height * $row_height}]
 set qb [expr {2.0 * $margin * $row_height * ($aspect - 1.0)}]
 set rows [expr {round((-$qb + sqrt($qb * $qb + 4.0 * $qa * $core_target)) / (2.0 * $qa))}]
+# CORE_ROWS keeps the outline of an earlier netlist, so that the die and the pins stay as the chip has them
+if {$::env(CORE_ROWS) > 0} {
+  set rows $::env(CORE_ROWS)
+}
 set core_height [expr {$rows * $row_height}]
 set sites [expr {round(($aspect * ($core_height + 2.0 * $margin) - 2.0 * $margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]

@@ -22,6 +22,9 @@ export THREADS
 export CORE_UTILIZATION ?= 53
 export DIE_ASPECT_RATIO ?= 2
 export CORE_MARGIN ?= 2.16
+# Rows of the core, 0 to size it from CORE_UTILIZATION. The outline is that of the RTL freeze (460 rows, a die of
+# 257.04 x 128.52 um): release 1.2's netlist would size it one row taller, over the die area of the specification.
+export CORE_ROWS ?= 460
 export MACRO_CHANNEL ?= 15
 export MACRO_HALO ?= 1.08
 export SOLVE_DENSITY ?= 70

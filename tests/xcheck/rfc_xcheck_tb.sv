@@ -7,7 +7,7 @@ module rfc_xcheck_tb;
   localparam int RESET_CYCLES = 8;
   localparam int IDLE_CYCLES = 300;
   localparam logic [11:0] ID_ADDRESS = 12'h000;
-  localparam logic [31:0] ID_VALUE = 32'h5246_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5246_4302;
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [2:0] WORD = 3'd2;
