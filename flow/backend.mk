@@ -32,6 +32,8 @@ export MACRO_CLOCK_LEAD_MIN ?= 60
 # measures the loss again, endpoint by endpoint, in reports/hold_slacks_*.txt (scripts/hold_margin.py).
 export HOLD_MARGIN ?= 5
 export ROUTE_HOLD_MARGIN ?= 10
+# early derate of the SRAMs' own delays in the repair on global routes (flow/route.tcl); the constraints use 0.90
+export SRAM_HOLD_EARLY_DERATE ?= 0.80
 # Slew on global-route parasitics is repaired to (100 - ROUTE_SLEW_MARGIN)% of its limit. On build hold-3
 # (margin 20) a 104-load net from one buffer read 240 ps at FF on global routes and 344 ps extracted, against the
 # 320 ps limit: its wire, not its driver, sets the edge. Every pin over 280 ps after extraction had read at least

@@ -53,7 +53,14 @@ if {$step eq "global"} {
   # ROUTE_HOLD_MARGIN covers the loss of hold slack from these parasitics to
   # extraction; flow/backend.mk says where its figure comes from, and the
   # hold_slacks_*.txt reports of this stage and the final one measure it again.
+  # The SRAMs' clock-to-output comes from a typical view, which SS does not slow while it slows the flops'
+  # tree, so at SS their hold paths rest on the tree's extracted delay more than any others. Build r12 lost over
+  # 10 ps on two of them from here to extraction and missed SS hold by 0.2 ps. For this repair the SRAMs' early
+  # derate is SRAM_HOLD_EARLY_DERATE instead of the constraints' 0.90, about 20 ps more margin on those paths.
+  set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+  set_timing_derate -cell_delay -early $::env(SRAM_HOLD_EARLY_DERATE) $sram_cells
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+  set_timing_derate -cell_delay -early 0.90 $sram_cells
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -resistance_aware
