@@ -19,10 +19,11 @@ mkdir -p "$work"
 # expect STATUS WORDS NAME NETLIST: the check exits with STATUS and prints WORDS
 expect() { expect_run "$1" "$2" "$3" "$check" "$4" "$work/$3"; }
 
-# The guide_ready flop loads its own output instead of its reset logic, so it
-# keeps the unknown value it starts with.
-flop='u_reducer\.u_skid\.in_ready_reg'
-sed "/^\s*DFFHQN[A-Za-z0-9_]* \\\\$flop /,/);/s/\.D([^)]*)/.D(guide_ready)/" "$netlist" > "$work/unreset.v"
+# The guide port's ready flop loads its own output instead of its reset logic,
+# so it keeps the unknown value it starts with.
+flop='u_reducer\.u_skid\.ready_reg'
+output=$(sed -n "/^\s*DFFHQN[A-Za-z0-9_]* \\\\$flop /,/);/s/.*\.QN(\([^)]*\)).*/\1/p" "$netlist")
+sed "/^\s*DFFHQN[A-Za-z0-9_]* \\\\$flop /,/);/s/\.D([^)]*)/.D($output)/" "$netlist" > "$work/unreset.v"
 if [[ $(diff "$netlist" "$work/unreset.v" | grep -c '^>') != 1 ]]; then
   echo "FAILED: could not plant the unreset guide_ready flop ($flop not found)"
   failures=$((failures + 1))
