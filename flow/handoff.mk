@@ -10,7 +10,7 @@ export VIEW_INPUTS := design.json rtl constraints flow scripts \
 	:!flow/handoff.mk :!flow/bench.mk :!scripts/bench_design_json.py :!scripts/commit_views.sh :!scripts/handoff_reports.py :!scripts/area_breakdown.py \
 	:!scripts/stage_checksums.py :!scripts/hold_diagnosis.tcl :!scripts/hold_diagnosis.py :!scripts/hold_margin.py \
 	:!scripts/check_hold_budget.py :!scripts/reset_hold_slacks.tcl \
-	:!scripts/slew_study.tcl :!scripts/slew_margin.py :!scripts/test_input_arrival.tcl
+	:!scripts/slew_study.tcl :!scripts/slew_margin.py :!scripts/integration_arrivals.tcl
 
 # commit of the flow's inputs, for the views' first line
 # The file is rewritten only when the commit changes, and the views depend on it, so a commit that changes an input
@@ -81,8 +81,8 @@ slew-margins: $(PHYSICAL_DIR)/5_3_eco.odb scripts/slew_study.tcl scripts/slew_ma
 	  320 $(ROUTE_SLEW_MARGIN) > $(HOLD_REPORTS)/slew_margins.txt
 	cat $(HOLD_REPORTS)/slew_margins.txt
 
-# latest arrival of scan_en and test_mode at their loads at SS, for the integration notes
-.PHONY: test-input-arrival
-test-input-arrival: THREADS = $(BACKEND_THREADS)
-test-input-arrival: $(PHYSICAL_DIR)/6_final.odb scripts/test_input_arrival.tcl
-	$(call OPENROAD,scripts/test_input_arrival.tcl,test_input_arrival)
+# latest arrivals at SS for the integration notes: scan_en and test_mode at their loads, core_rst_n at the readies
+.PHONY: integration-arrivals
+integration-arrivals: THREADS = $(BACKEND_THREADS)
+integration-arrivals: $(PHYSICAL_DIR)/6_final.odb scripts/integration_arrivals.tcl
+	$(call OPENROAD,scripts/integration_arrivals.tcl,integration_arrivals)
