@@ -365,6 +365,14 @@ placement estimate to extraction         9,660     -14.4     -9.5      -3.7     
   sit at 15 to 20 ps on global routes, so the margin of 25 ps that release
   1.0.1 used repaired about 11,700 endpoints there, most of them links that
   needed nothing; 15 ps repaired 1,113 (hold-1b) and 10 ps 320.
+- ``SRAM_HOLD_EARLY_DERATE`` (0.80) replaces the constraints' early derate
+  of the SRAMs' own delays (0.90) for the hold repair on global routes. The
+  SRAMs have a typical view only, so SS slows the flops' clock tree but not
+  the SRAMs' clock-to-output, and their hold paths at SS rest on the tree's
+  extracted delay more than others. On build r12-1, whose repair read them
+  at 0.90, 67 SRAM-launched endpoints came out under 20 ps at SS and one
+  missed by 0.16 ps (runs/release-1.2.rst). The lower derate gives them
+  about 20 ps more at that repair.
 - ``SHIFT_HOLD_MARGIN`` (20 ps) serves the paths from ``core_rst_n``
   alone. Their four endpoints within 60 ps lost 4.8 to 6.0 ps from
   placement estimate to extraction on hold-1a (22.8 ps left at FF), so a

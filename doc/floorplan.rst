@@ -32,8 +32,11 @@ Outline
 The outline is what the chip's floorplan reserves for the block, a die twice
 as wide as it is high. Inside it, the core holds the synthesized standard cells
 and the macros at 53% and keeps a margin of 2.16 um to the die's edge on every
-side. For the current netlist (``build/rfc/reports/floorplan_size.txt`` has
-the figures of each run):
+side. The outline was sized so at the RTL freeze, from the netlist of release
+1.1, and ``CORE_ROWS`` (460) keeps it for later netlists, so that the die and
+the pins stay where the chip has them. Release 1.2's netlist fills the same
+core to 53.17%. For the netlist of the RTL freeze
+(``build/rfc/reports/floorplan_size.txt`` has the figures of each run):
 
 ================================  ==================
 Standard cells (netlist)          8,558.4 um2
@@ -53,6 +56,9 @@ wide. Its area ``2 h^2 n^2 + 2 m h n`` reaches the 31,385.2 um2 target at
 0.054 um), and the die is 257.04 x 128.52 um. Because ``2 n h + 2 m`` is a
 whole number of sites for any row count, the die is exactly 2:1 while the core
 is slightly wider (2.035:1). The core's 31,388.0 um2 gives 53.00% utilization.
+Sized from release 1.2's 8,612.6 um2 of cells, the same rule would give 461
+rows and a die of 257.58 x 128.79 um (33,173.7 um2), over the 33,100 um2 of
+the specification, with every pin moved.
 
 The margin is a whole number of rows (8) and of M4 pitches (45), so the rows
 and the macros' M4 pins both start on their grids at the core's south edge.
