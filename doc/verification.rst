@@ -824,43 +824,41 @@ size, and its case files would add over a million lines to the patch.
 Results
 ~~~~~~~
 
-The last runs were made at commit db4e1e2 with a clean working tree. The
-patched bench was run with
+The last runs were made at commit 2dc85ee with a clean working tree:
 
 .. code-block:: text
 
-   make view-sources && signoff run signoff/rfc_view.toml --only lock,design,bench \
-       --out build/signoff-vdoc -j 4
+   make bench-sources && signoff run signoff/rfc.toml \
+       --only lock,design,bench,coverage,mutants --out build/signoff/vdoc -j 3 -v
 
-and ended ``SIGNOFF PARTIAL``, as every run with ``--only`` does, with lock (2
-of 2 items), design (14 of 14, including 12 runs of at most 12) and bench (16
-of 16) passing. Every run printed ``BENCH PASS``:
+It ended ``SIGNOFF PARTIAL``, as every run with ``--only`` does, with lock (3
+of 3 items), design (14 of 14, including 12 runs of at most 12), bench (16 of
+16), coverage (3 of 3) and mutants (2 of 2) passing. Every run printed
+``BENCH PASS``:
 
-================================================  =============  =========  =======
-Run                                               Words checked  Simulated  Latency
-================================================  =============  =========  =======
-``+test=workload``                                49,152         110 us     7
-``+test=stalls +seed=1 +then=views``              36,864         112 us     8
-``+test=stalls +seed=2 +then=view_start``         31,744         92 us      8
-``+test=early``                                   13,824         30 us      7
-``+test=core_reset +then=view_core_reset``        15,360         41 us      7
-``+test=fabric_reset +then=view_fabric_reset``    12,288         32 us      7
-``+test=registers``                               6,144          19 us      7
-``+test=settings +then=views``                    45,056         115 us     8
-``+test=limits``                                  93,248         206 us     7
-``+test=drain +then=view_start``                  30,720         76 us      7
-``+test=odd_sizes``                               14,352         36 us      7
-``+test=solve_range``                             22,528         53 us      7
-================================================  =============  =========  =======
+====================================================  =============  =========  =======
+Run                                                   Words checked  Simulated  Latency
+====================================================  =============  =========  =======
+``+test=workload``                                    49,152         110 us     7
+``+test=stalls +seed=1 +then=views``                  36,864         111 us     8
+``+test=stalls +seed=2 +then=view_start``             31,744         91 us      8
+``+test=early +then=start_enable``                    16,896         40 us      7
+``+test=core_reset +then=view_core_reset``            15,360         41 us      7
+``+test=fabric_reset +then=view_fabric_reset``        12,288         32 us      7
+``+test=registers +then=start_group``                 12,488         37 us      7
+``+test=settings +then=views``                        45,056         114 us     8
+``+test=limits``                                      93,248         205 us     7
+``+test=drain +then=view_start``                      30,720         76 us      7
+``+test=odd_sizes +then=group_fabric_reset``          17,424         44 us      7
+``+test=solve_range +then=ready_reset``               28,672         77 us      7
+====================================================  =============  =========  =======
 
 The latency is ``compose_latency_cycles``, the largest that the run checked.
-Together the runs check 371,280 result words and simulate 922 us, against
-258,640 words and 611 us of release 1.1's bench, and they took 8.2 s of
-Verilator time (release 1.1's bench took 5.6 s in the run below). The
-workload gives the figures of release 1.1 (section "Figures"): 32,768 ``stream_cycles`` for 16,384 ``stream_pixels``, the same on
-the guide stream, and a window from 44,315.9 ns to 77,083.9 ns. In every
-``views`` case the results were held from word 4,560 of a stripe until the
-guide stopped at word 1,183 (once 1,185) of the next.
+Together the runs check 389,912 result words and simulate 977 us, against
+258,640 words and 611 us of release 1.1's bench. The workload gives the
+figures of release 1.1 (section "Figures"): 32,768 ``stream_cycles`` for
+16,384 ``stream_pixels``, the same on the guide stream, and a window from
+44,315.9 ns to 77,083.9 ns.
 
 The stripes whose VIEW write met their start word took these views:
 
@@ -868,51 +866,45 @@ The stripes whose VIEW write met their start word took these views:
 Stripe  VIEW written   Delay     ``+test=drain``           ``+test=stalls +seed=2``
 ======  =============  ========  ========================  ========================
 1       1 to 3         0         1                         1
-3       3 to 0         5         3                         0
-5       0 to 2         6         2                         2
-7       2 to 3         7         3                         3
+3       3 to 0         5         3                         3
+5       0 to 2         6         0                         0
+7       2 to 3         7         2                         2
 9       3 to 1         12        1                         1
 ======  =============  ========  ========================  ========================
 
-The delay is in core cycles from the address phase. At a delay of 0 both runs
-took the view before, from 6 on both took the new view, and at 5 they
-differ.
+The delay is in core cycles from the address phase. Up to a delay of 7 both
+runs took the view before and at 12 the new one: with the commit of an
+accepted start word, a word that the port has taken before the hold reaches
+it keeps the copy that the core holds.
 
-Release 1.1's bench was run at the same commit with
-``signoff run signoff/rfc.toml --only lock,design,bench --out
-build/signoff-vdoc-frozen -j 4``. Lock (3 of 3), design (14 of 14) and bench
-(16 of 16) passed, every run printed ``BENCH PASS``, and the figures are those
-of section "Figures".
-
-Coverage and mutants of the patched RTL are measured by ``make signoff``.
-They were also measured at the same commit with ``signoff run
-signoff/rfc_view.toml --only bench,coverage,mutants --out
-build/signoff-vdoc-mutants -j 4 -v``:
+Coverage and mutants, from the same run:
 
 ================================  ===========================================
-Figure                            Patched RTL, patched bench
+Figure                            RTL and bench of release 1.2
 ================================  ===========================================
-Lines                             930 of 934 (99.6 percent)
-Branches                          390 of 397 (98.2 percent)
+Lines                             937 of 941 (99.6 percent)
+Branches                          393 of 400 (98.3 percent)
 Mutants, all modules              27 of 30 caught
-Mutants, control logic            18 of 20 caught, 2 more proved equivalent
+Mutants, control logic            17 of 20 caught, 2 more proved equivalent
 ================================  ===========================================
 
-The lines and branches missed are in code that the ECO does not change (the
-``test_mode`` branch of the reset synchronizer and the saturation of the solve
-engine and of the upsampler's averages). The five survivors are the five of
-section "Mutation check".
+The lines and branches missed are the ``test_mode`` branch of the reset
+synchronizer and the saturation of the solve engine and of the upsampler's
+averages. Five survivors are those of section "Mutation check". The sixth,
+``committed`` held at 1 in ``start_take`` of the reducer, is equivalent: a
+start word reaches the head of an idle reducer only after the port has
+committed it, which the reducer's proof shows (section "Formal proof").
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* The random mutant draw put no mutant in the new view logic. In the run
-  above, seven mutants landed in the files that the ECO changes (three in
-  the compositor's output skid and set handshake, two in the register
-  block's select and request, two in the upsampler's steps). Six were caught
-  and one was proved equivalent, but none touches VIEW, the view fields or
-  the view decode, so the mutant figures say nothing about how well the bench
-  checks the view logic.
+* The mutant draw of the run above put no mutant in the view logic and one in
+  the mends (survivor 110, proved equivalent). Of the other mutants in the
+  files that release 1.2 changes, every one was caught (compositor output
+  skid and set handshake, register select, upsampler steps, reducer port
+  logic), but none touches VIEW, the view fields, the quiet cycles after a
+  fabric reset or the readies' reset gate. The unit benches' planted faults
+  (section "Unit benches") cover those, not the mutation figures.
 * Which view a stripe takes when a VIEW write meets its start word is
   accepted either way and not checked, because it depends on when the update
   crosses into the core. The bench checks only that the whole stripe is in
