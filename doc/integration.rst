@@ -149,6 +149,14 @@ the boundary is given in the interface (Feldkirch-RFC interface, Resets). The
 chip may hold either reset alone, and no port accepts a transfer while the
 logic behind it is in reset.
 
+The readies are gated by the synchronizer's output, which ``core_rst_n``
+sets asynchronously, and reach it through the reset's buffer tree. On the
+released layout at SS, ``guide_ready`` falls 591.3 ps and ``compose_ready``
+706.3 ps after ``core_rst_n`` (``make integration-arrivals``, build r12-2).
+A core edge that comes sooner after the reset's fall can still move a word,
+into logic that the reset reaches through the same tree at about the same
+time, so the line buffer must treat words offered in that window as lost.
+
 Port budgets
 ------------
 
@@ -177,7 +185,11 @@ constraints time ``fabric_rst_n`` with the AHB-Lite delay of 1.25 ns and bound
 ``core_rst_n``, which no clock launches in the functional mode, to 1 ns.
 
 ``scan_en`` and ``test_mode`` are constant in each mode and are not timed.
-The chip switches them at least @T@ before the next clock edge.
+The chip switches them at least 2.3 ns before the next clock edge. On the
+released layout ``scan_en`` reaches the last of its 10,543 endpoints
+2,259.3 ps after the pin at SS (``u_compositor.skid_data[27]_reg/SE``), and
+``test_mode`` the last of its endpoints 636.9 ps after it (``make
+integration-arrivals``, build r12-2).
 
 A budget counts from the clock edge at the block's registers (their mean
 arrival), not at the clock pin. It therefore assumes that the chip's registers

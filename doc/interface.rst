@@ -243,7 +243,9 @@ Resets
 Reset               Effect
 ==================  ============================================================================
 core_rst_n alone    Every pipeline empties and every ready is low from the first core_clk edge
-                    with the reset low. The register block keeps its values. After release the
+                    with the reset low, once the reset has reached the ready's gate (at most
+                    0.8 ns after core_rst_n falls, Feldkirch-RFC integration notes, Resets).
+                    The register block keeps its values. After release the
                     core asks for the settings again and takes them (at most 16 fabric_clk
                     cycles) before ``guide_ready`` rises. The line buffer is reset with the core and restarts
                     both streams at the first word of a stripe. Words offered in the first cycle
