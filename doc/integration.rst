@@ -9,10 +9,11 @@ edge, and a stream needs no crossing wires at the top level. Every other port
 takes the block as an abstract, a timing model for each corner, a netlist with
 its parasitics and a GDS, all built from one flat layout in ASAP7.
 
-The figures below come from release 1.1 (runs/runs.csv, release-1.1, and
-runs/release-1.1.rst) unless another run is named. The outline and pin
-positions were read from that layout's floorplan database
-(``build/rfc/2_floorplan.odb``).
+The figures below come from release 1.2, from build r12-2 and its sign-off
+record (runs/runs.csv, r12-2 and r12-2-record, and runs/release-1.2.rst)
+unless another run is named. The outline and pin positions were read from
+that layout's floorplan database (``build/rfc/2_floorplan.odb``). They are
+those of release 1.1, since release 1.2 keeps its outline.
 
 Outline
 -------
@@ -127,13 +128,13 @@ to its pin. The registers' mean clock arrival behind the pins:
 ==============  =========  =========  =========
 Clock           SS (ps)    TT (ps)    FF (ps)
 ==============  =========  =========  =========
-``core_clk``    434.7      315.9      250.6
-``fabric_clk``  92.2       66.0       52.0
+``core_clk``    421.6      308.8      247.1
+``fabric_clk``  92.6       66.2       51.9
 ==============  =========  =========  =========
 
-The ``core_clk`` registers spread over 107.5 ps at SS. The SRAM clocks are
-taken off the tree early and lead the registers' mean arrival by 92.9 to
-144.5 ps at SS and by 62.5 to 95.1 ps at FF, where at least 60 ps is needed
+The ``core_clk`` registers spread over 108.1 ps at SS. The SRAM clocks are
+taken off the tree early and lead the registers' mean arrival by 99.1 to
+152.4 ps at SS and by 64.3 to 94.1 ps at FF, where at least 60 ps is needed
 (own clock report). The timing models count from the clock pins, so
 this insertion is inside their arcs.
 
@@ -194,7 +195,7 @@ integration-arrivals``, build r12-2).
 A budget counts from the clock edge at the block's registers (their mean
 arrival), not at the clock pin. It therefore assumes that the chip's registers
 on the other end of a port are clocked at the same time as the block's, that
-is 434.7 ps after the ``core_clk`` pin at SS. Every port met its budget at
+is 421.6 ps after the ``core_clk`` pin at SS. Every port met its budget at
 all three corners. ``make handoff-reports`` lists the
 worst slack of each budget with the other sign-off figures
 (``runs/handoff-excerpts.txt``).
@@ -214,8 +215,8 @@ in the same way, because its configuration (``[power]`` in
 ``signoff/rfc.toml``) gives no sources of its own. The drop inside the block
 must then stay within the specification's 3% of the supply on each rail, with
 each ``fakeram_256x128`` drawing 4 mW and each ``fakeram7_256x32`` 1.5 mW on
-top of what their Liberty states. At 68.8 mW on the workload at TT, the
-static drop was 3.84 mV (0.55%) on ``VDD`` and 3.63 mV (0.52%) on ``VSS``,
+top of what their Liberty states. At 69.2 mW on the workload at TT, the
+static drop was 4.15 mV (0.59%) on ``VDD`` and 6.58 mV (0.94%) on ``VSS``,
 fed at the 23 and 24 M9 pins of the two rails.
 
 A chip that feeds the block from bumps instead must give sign-off the bump
@@ -302,7 +303,7 @@ Sign-off left these unchecked or only estimated:
 
 * DRC ran on 68 of the die's 338 windows, as the sign-off draws them. The
   other windows were not checked. Rules that stock blocks break too gave
-  56,345 markers, which were not judged.
+  57,599 markers, which were not judged.
 * LVS traced the GDS's metal and vias to the cells' pins and found no open or
   short, but extracted no device, because the kit has no LVS deck. The SRAMs
   were taken as their LEF pins in both decks.

@@ -1,54 +1,55 @@
-Feldkirch-RFC release 1.1
+Feldkirch-RFC release 1.2
 =========================
 
-Release 1.1 of ``rfc`` is commit 3d393b1: the frozen RTL, laid out flat in
-ASAP7 at 1.0 GHz on the 2:1 outline of 257.04 x 128.52 um, with eight SRAM
-macros of the memory release that withdraws the 256x256 macro. It is release
-1.0.1 (8a7d6f8) with the hold repair reworked. RTL, constraints, outline,
-pins, routing layers and the testbench are unchanged.
+Release 1.2 of ``rfc`` is commit 3c4ab60: the block laid out flat in ASAP7
+at 1.0 GHz on release 1.1's outline of 257.04 x 128.52 um and its pins, with
+eight SRAM macros of the memory release that withdraws the 256x256 macro.
+Against release 1.1 (3d393b1) it adds the VIEW register and mends four
+faults of the settings handshake and the readies:
 
-In release 1.0.1 a fifth of the final netlist fixed hold: 20,489 hold
-buffers, most of them on scan links that the chains, stitched by location
-before the clock tree, drew across leaves whose arrivals differ by up to
-127 ps (runs/hold-diagnosis.rst). Release 1.1 changes the flow in five
-places (back-end notes: Chains in clock order, Shift-mode reset paths,
-Routing, Hold margins, Timing ECO):
+* VIEW (0x01C, bits 1:0) selects what bits 23:0 of a result word carry: the
+  composite, the compose pixel, the set's background or the matte
+  (interface specification, Result views). ID reads 52464302h.
+* A start-of-stripe word that the guide port accepts commits its stripe. It
+  starts with the copy that the core held at that edge, counts as active from
+  it, and the settings take waits while the port may accept a start word.
+* Writes in back-to-back bus cycles form one group, which one transfer
+  carries.
+* After a fabric reset no transfer starts for seven fabric cycles, so the
+  held settings stay stable through a take that the dropped request started
+  (while ``fabric_clk`` is not faster than ``core_clk``).
+* ``guide_ready`` and ``compose_ready`` are gated by the core reset, which the
+  synchronizer asserts asynchronously.
 
-* The chains are stitched again after the tree, in clock order
-  (``flow/scan_order.tcl``): 15 core regions of near-equal flop count, the
-  flops of one leaf neighbours, each chain from its latest leaf to its
-  earliest, and each core chain headed and ended by a flop within 0.5 ps of
-  the mean clock arrival, the one nearest its scan port buffers. Chain 15
-  stays on ``fabric_clk``; the scan ports and the chain lists of the scan
-  shift simulation are kept.
-* The shift stage repairs the ``core_rst_n`` paths alone to its 20 ps margin,
-  and every other shift path to the functional 5 ps.
-* Hold on global routes is repaired to 10 ps instead of 25 ps, from the loss
-  of slack measured endpoint by endpoint from global route to extraction
-  (``make hold-margins``).
-* Slew on global routes is repaired to 70% of its limit instead of 80%, from
-  the change measured pin by pin from global route to extraction (``make
-  slew-margins``): one 104-load net of build hold-3 read 240 ps at FF on
-  global routes and 344 ps extracted.
-* The ECO gives a driver a slower threshold flavour where an endpoint lies
-  under 2 ps of hold at any corner on the extracted wires and the driver
-  keeps 40 ps of setup slack.
+Software that programs release 1.1 runs unchanged: VIEW resets to the
+composite. What changes at the ports is when a write meets a start word
+(interface specification, Settings updates), the readies at a core reset, and
+the ID.
 
-One clean clone with an empty build folder (hold-4, cloned at 145f255, whose
-flow inputs are those of a74f719) built every stage at ``THREADS=8`` and ran
-``make signoff SIGNOFF_ARGS=--record``, which ended SIGNOFF PASS with every
-own check passing (hold-4-record). Its views and record were committed
-(3d393b1), and the same build, brought to 3d393b1, ran::
+The layout is a new run of release 1.1's flow with two changes. The
+floorplan keeps the outline of the RTL freeze (``CORE_ROWS``, 460 rows),
+which release 1.2's netlist fills to 53.17%; sized from it, the die would
+have been one row taller, over the specification's 33,100 um2, with every
+pin moved. The hold repair on global routes reads the SRAMs' early derate as
+0.80 instead of 0.90 (``SRAM_HOLD_EARLY_DERATE``), because the first build
+missed hold at SS by 0.16 ps on an SRAM output wired straight to a flop
+(runs/release-1.2.rst).
+
+A clean clone of 65190bd with an empty build folder (r12-2) built every stage
+at ``THREADS=8`` and ran ``make signoff SIGNOFF_ARGS=--record``: every own
+check passed, and every check of the sign-off but rebuilt, which compared
+release 1.1's committed views (r12-2-record). Its views and record were
+committed (3c4ab60). A second clean clone with an empty build folder (r12-3)
+built every stage again and, brought to 3c4ab60, ran::
 
    make signoff SIGNOFF_ARGS=--release
 
-which ran the project's own checks and the sign-off with the release bars,
-and ended SIGNOFF PASS, 30 checks passed (runs/runs.csv, release-1.1;
-runs/release-1.1.rst). Its rebuilt check compared the committed views with
-the ones that build had just made. A second clean clone, of 56dfad4 (the
-same flow inputs), built every stage again (hold-4b) and matched hold-4 at
-all 22 stage files, from the netlist to the GDS and the views (``make
-stage-checksums``; runs/release-1.1.rst).
+which ran the project's own checks, every one of which passed, and the
+sign-off with the release bars, which ended SIGNOFF PASS with 30 checks
+passed (runs/runs.csv, release-1.2; runs/release-1.2.rst). Its rebuilt check
+compared the committed views of r12-2 with the ones r12-3 had just made, and
+``make stage-checksums`` found all 22 stage files of the two builds equal,
+from the netlist to the GDS and the views.
 
 Hand-off
 --------
@@ -65,62 +66,61 @@ Item                               Contents
 runs/handoff-excerpts.txt          timing per mode and corner with the worst paths, port budget
                                    slack, clock arrival and skew with the SRAM lead, power by group,
                                    IR per rail, DRC and LVS summaries, the withdrawn-macro check
-                                   (release 1.0.1's in runs/release-1.0.1-excerpts.txt)
+                                   (release 1.1's in runs/release-1.1-excerpts.txt)
 ``doc/integration.rst``            outline, pin order and layers, clocks, resets, port budgets,
                                    supply, platform set-up, views, and what was not checked
 =================================  ====================================================================
 
 Each committed view begins with a line naming its generator and the commit of
-the flow that built it (a74f719, the last commit that changed the flow's
-inputs before the release). The pins, their order and layers, and the outline
-of the abstract are those of release 1.0.1; the timing models differ in
-their arcs' values, since the layout is new.
+the flow that built it (4f9ba6b, the last commit that changed the flow's
+inputs before the release). The pins, their order and layers, and the
+outline of the abstract are those of release 1.1; its blockages and the
+timing models differ, since the layout is new. The timing models have the
+same ports.
 
 Figures
 -------
 
-Release 1.1 from release-1.1 and the build hold-4, release 1.0.1 from
-release-1.0.1 and its build repeat-2b (runs/runs.csv). Cell counts, hold
-buffers by class and the SLVT share come from ``make hold-budget``
-(``scripts/area_breakdown.py``) and ``make final-check`` on each build; the
-other figures from the sign-off runs and ``make final-clock-report``.
+Release 1.2 from r12-2 and its record, release 1.1 from release-1.1 and the
+build hold-4 (runs/runs.csv). Cell counts, hold buffers and the SLVT share
+come from ``make hold-budget`` and ``make final-check``, the clock figures
+from ``make final-clock-report``, the rest from the sign-off.
 
 ================================  ==============================  ==============================
-Figure                            Release 1.1                     Release 1.0.1
+Figure                            Release 1.2                     Release 1.1
 ================================  ==============================  ==============================
-Final logic cells                 72,095                          90,969
-Final logic area                  10,320.1 um2                    11,690.6 um2
-Hold buffers: functional          1,171                           6,887
-Hold buffers: shift stage         23                              10,301
-Hold buffers: global route        318                             3,301
-Hold buffers in all               1,512                           20,489
-Scan links across clock leaves    1,090                           7,072
-Power on the workload, TT         68.81 mW                        69.25 mW
-  clock, sequential               4.25, 5.42 mW                   4.25, 5.36 mW
-  combinational, macro            11.96, 47.17 mW                 12.48, 47.17 mW
-  leakage                         1.22 mW                         1.21 mW
-core_clk tree at SS               435 ps latency, 108 ps skew     438 ps latency, 105 ps skew
-Port skew at SS                   23.4 ps                         35.0 ps
-SRAM clock lead at FF             62.5 to 95.1 ps                 67.8 to 95.1 ps
-Setup, func                       SS +5.1, TT +227.0, FF +314.4   SS +7.2, TT +210.9, FF +300.2
-Setup, shift, SS                  +828.7 ps                       +861.8 ps
-Hold, func and shift              FF +0.3, TT +4.4, SS +6.8       FF +13.4, TT +23.9, SS +29.2
-Slew, capacitance                 273.4 ps, 14.0 fF               293.2 ps, 15.9 fF
-Static IR drop                    0.55% VDD, 0.52% VSS            0.55% VDD, 0.53% VSS
-SLVT share, final netlist         20.0%                           15.2%
-ECO swaps                         164 to SLVT, 8 slower           100 to SLVT
-Wire length                       450,588 um                      439,709 um
+Synthesized cells                 65,099                          64,661
+Final logic cells                 72,901                          72,095
+Final logic area                  10,422.0 um2                    10,320.1 um2
+Hold buffers: functional          1,205                           1,171
+Hold buffers: shift stage         36                              23
+Hold buffers: global route        478                             318
+Hold buffers in all               1,719                           1,512
+Power on the workload, TT         69.23 mW                        68.81 mW
+  clock, sequential               4.36, 5.43 mW                   4.25, 5.42 mW
+  combinational, macro            12.27, 47.16 mW                 11.96, 47.17 mW
+  leakage                         1.21 mW                         1.22 mW
+core_clk tree at SS               422 ps latency, 108 ps skew     435 ps latency, 108 ps skew
+Port skew at SS                   30.2 ps                         23.4 ps
+SRAM clock lead at FF             64.3 to 94.1 ps                 62.5 to 95.1 ps
+Setup, func                       SS +8.5, TT +221.2, FF +309.9   SS +5.1, TT +227.0, FF +314.4
+Setup, shift, SS                  +824.2 ps                       +828.7 ps
+Hold, func and shift              FF +2.0, TT +8.3, SS +9.6       FF +0.3, TT +4.4, SS +6.8
+Slew, capacitance                 259.8 ps, 12.7 fF               273.4 ps, 14.0 fF
+Static IR drop                    0.59% VDD, 0.94% VSS            0.55% VDD, 0.52% VSS
+SLVT share, final netlist         18.5%                           20.0%
+ECO swaps                         112 to SLVT, 13 slower          164 to SLVT, 8 slower
+Wire length                       462,049 um                      450,588 um
 Outline                           257.04 x 128.52 um, 2.000       257.04 x 128.52 um, 2.000
 DRC, LVS                          0 on the windows run, 0 opens   0 on the windows run, 0 opens
-Bench, coverage, mutants          16 of 16, 99.6%, 98.2%, 27/30   16 of 16, 99.6%, 98.2%, 27/30
+Bench, coverage, mutants          16 of 16, 99.6%, 98.3%, 27/30   16 of 16, 99.6%, 98.2%, 27/30
 ================================  ==============================  ==============================
 
-Times are in ps. The project's budgets of this release are met: at most
-10,000 hold buffers and 1,000 from the shift stage, at most 11,000 um2 of
-final logic, and power no higher than release 1.0's 69.3 mW. Leakage did
-not fall with the cell count: the repairs and the ECO moved more cells to
-SLVT (20.0% of the final netlist against 15.2%). The chains in clock order
-carry more wire between flops, and the whole layout 2.5% more wire.
+Times are in ps. The project's budgets are met: at most 10,000 hold buffers
+and 1,000 from the shift stage, at most 11,000 um2 of final logic, and power
+no higher than release 1.0's 69.3 mW, which release 1.2 meets by 0.07 mW.
+Of the 478 hold buffers on global routes, 183 more than the first build of
+release 1.2 placed there, most come from the SRAM derate.
 
 Open items
 ----------
@@ -128,25 +128,19 @@ Open items
 No target of the specification is missed, and ``signoff/pending`` is empty.
 These remain, each with its best figure and cause:
 
-* Hold at FF is met by 0.3 ps, on ``scan_in[1]`` to
-  ``u_boxsum.u_column.sums[44]_reg/SI`` (13.4 ps in release 1.0.1), on top of
-  the constraints' 8 ps hold uncertainty. The flow's final timing loads three
-  corners in one session and read this layout's worst FF hold as +2.2 ps;
-  on port paths it reads a few picoseconds more than the sign-off, which
-  loads one corner at a time, and the ECO's 2 ps hold margin does not cover
-  that difference.
-* The SRAM clock lead at FF is 62.5 ps against its 60 ps limit (67.8 ps in
-  release 1.0.1). The SRAM clock target of 140 ps at SS is 0.4 ps under the
-  bound that the worst measured step of each kind would give together on
-  one SRAM.
-* The shift stage's margin (``SHIFT_HOLD_MARGIN``, 20 ps) is above the
-  4.8 ps that the reset paths lost from placement estimate to extraction on
-  hold-4; it was kept, at the cost of a few of the stage's 23 buffers.
+* The readies fall 591.3 ps (``guide_ready``) and 706.3 ps
+  (``compose_ready``) after ``core_rst_n`` at SS, because the gate takes the
+  reset from its buffer tree. A core edge sooner than that after the
+  reset's fall can still move a word (integration notes, Resets).
+* The quiet cycles after a fabric reset hold while ``fabric_clk`` is not
+  faster than ``core_clk``, as the interface requires.
+* Power is 0.07 mW under the project's bound of 69.3 mW.
+* Hold at FF is met by 2.0 ps and the SRAM clock lead at FF by 4.3 ps over
+  its 60 ps limit.
 * Two mutation survivors in the box-sum (``tail_closes`` and
-  ``front_work_next``) are argued equivalent in the verification notes. No
-  tool has proved them, and no test at a unit or at the ports can tell them
-  apart. The other three survivors of the top-level bench are caught by unit
-  tests (``make unit``).
+  ``front_work_next``) are argued equivalent in the verification notes; no
+  tool has proved them. Survivor 110 of the reducer is proved equivalent,
+  under an assumption that the settings take guarantees.
 * DRC ran on 68 of the die's 338 windows of 10 um, as the sign-off samples
   them. The other windows were not checked.
 * The SRAMs have a typical view only, so every figure that rests on it is an
@@ -154,13 +148,3 @@ These remain, each with its best figure and cause:
   47.2 mW of the power figure and the drop that follows from it.
 * LVS traced metal and vias to the cells' pins; no device was extracted,
   since the kit has no LVS deck.
-
-Release 1.2 (in progress)
--------------------------
-
-Release 1.2 will add the VIEW register as a functional ECO on release 1.1
-(interface specification, section "Result views"; back-end notes, section
-"Release 1.2 ECO"). Release 1.1 stays the frozen design and still rebuilds
-byte for byte. The ECO's netlist patch is made and checked (240 cells added,
-47 removed, none moved), but its routing has not finished, so release 1.2 has
-no final database, views or sign-off yet (runs/view-eco.rst).

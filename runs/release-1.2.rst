@@ -54,4 +54,81 @@ The global-route hold repair now reads the SRAMs' early derate as 0.80
 instead of the constraints' 0.90 (``SRAM_HOLD_EARLY_DERATE``), which gives
 those paths about 20 ps more margin at that repair.
 
-@BUILDS@
+Release build (r12-2)
+---------------------
+
+A clean clone of 65190bd with an empty build folder ran ``make views
+THREADS=8`` (88 minutes). Stage outputs were written at these times (UTC):
+
+=====================  =======  ==========================================
+Stage file             Written  Notes
+=====================  =======  ==========================================
+``1_synth.v``          06:25    65,099 cells
+``3_place.odb``        06:37    outline of 460 rows, 53.17% at the
+                                floorplan
+``4_1_tree.odb``       06:40
+``4_2_func.odb``       06:49    1,205 hold buffers
+``4_cts.odb``          06:51    shift stage, 36 hold buffers
+``5_1_grt.odb``        07:03    478 hold buffers (295 on r12-1)
+``5_route.odb``        07:45    0 violations after 38.6 min, 27.9 GB peak
+``5_3_eco.odb``        07:47    112 cells to SLVT, 13 slower for hold
+``6_final.odb``        07:48
+=====================  =======  ==========================================
+
+The stage figures of the flow's own three-corner timing:
+
+==============================  ==============  ============  ============
+Stage                           SS setup (ps)   SS hold (ps)  FF hold (ps)
+==============================  ==============  ============  ============
+after global routing            -69.0           -4.2          -2.0
+after the repair there          -20.0           +12.4         +5.4
+extracted, before the ECO       -12.9           +9.6          -1.9
+final                           +8.5            +9.6          +2.0
+==============================  ==============  ============  ============
+
+The SRAM derate put 183 more hold buffers on global routes than on r12-1 and
+left SS hold at +9.6 ps once extracted, on a scan link
+(``u_upsampler.chain[0][33]_reg`` to ``u_solve.tag_copy_q[2][4]_reg/SI``).
+
+``make signoff SIGNOFF_ARGS=--record`` in that clone, brought to 27899f0
+(documents, checks and tests since 65190bd; no flow input changed),
+passed every own check and every check of the sign-off but rebuilt, which
+compared release 1.1's committed views (r12-2-record, SIGNOFF FAIL, 28
+passed). Its figures are those of the README and the release note. Its
+views and ``runs/signoff.csv`` were committed as 3c4ab60.
+
+Second build and release run (r12-3, release-1.2)
+-------------------------------------------------
+
+A second clean clone, of 6688960 (the same flow inputs as 65190bd), with an
+empty build folder, built every stage at ``THREADS=8`` beside r12-2. Its
+detailed routing was held while r12-2's ran, since the two need 28 GB each.
+``make stage-checksums COMPARE_WITH`` r12-2's folder, once both had their
+views at 4f9ba6b, gave::
+
+   PASS: 22 of 22 stage files equal
+
+Brought to 3c4ab60, the clone ran ``make signoff SIGNOFF_ARGS=--release``
+(release-1.2, 23.6 minutes). Every own check passed (``checks``,
+``check-withdrawn``, ``place-check``, ``final-check``,
+``final-clock-report``, ``scan-shift``, ``hold-budget``, ``unit``,
+``formal``, ``check-tests``), and the sign-off ended::
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  slack        45 of 45 items passed, 236 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS rfc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``runs/handoff-excerpts.txt`` and the routed picture come from these builds
+(the excerpts from release-1.2, the picture from r12-2, which is the same
+layout). Release 1.1's excerpts are kept in ``runs/release-1.1-excerpts.txt``.
+
+Not checked
+-----------
+
+Only this pair of builds was compared, on one machine at the pinned thread
+counts. r12-3's clone was made at 6688960 and brought to the release commit,
+not cloned at it; its build folder began empty and the commits between
+changed no flow input. The first build (r12-1) is not part of the release,
+and its signoff record was not committed.

@@ -86,3 +86,13 @@ view-eco-route2,2026-12-24,8377113,ECO route,,,,,329,,as view-eco-route1 with a 
 view-eco-route3,2026-12-24,4bbc753,ECO route,,,,,,,untouched nets held as special nets: DRT-0218 on the held nets' guides
 view-eco-route4,2026-12-24,0343e44,ECO route,,,,,7,,held nets without guides: 755 violations after the 0th pass; 7 from the 6th to the 12th; then a segmentation fault in dbITerm::setAccessPoint
 view-eco-route5,2026-12-24,3183a99,ECO route,,,,,376,,held nets with pin access computed first and routing without its own pin access: 1807 violations after the 0th pass; 376 after the 1st; then the same DRT-1231 on u_registers.regularization[11]_reg/SE
+bench-mends,2026-12-25,4fa7133,bench,,,,,,,signoff run --only lock/design/bench with the four new directed runs (start_enable; start_group; group_fabric_reset; ready_reset): 16 of 16 bench items on rtl/; 12 of 16 on the RTL before the mends (3a1833d with its rtl.patch); exactly the four new runs fail there
+unit-1.2,2026-12-25,c846171,unit,,,,,,,make unit on release 1.2 with the updated unit benches: top 3 of 3; backend 5 of 5; boxsum 10 of 10; solve 42176 of 42176; planted faults of each mend fail their checks
+formal-1,2026-12-25,a35f208,formal,,,,,,,make formal: k-induction proof of the reducer's commit invariant PASS at depth 1 (survivor 110 equivalent given the size held while a stripe is active); cover PASS; fails on a copy in which committed is never set
+drain-bound,2026-12-25,590fb44,bench,,,,,,,bench measures the wait of a start word behind a drain with an update pending: 17 starts checked; largest 1523 of 1528 cycles at width 64 (5.5 passes plus 120 cycles); fails with an allowance of 100 cycles
+r12-1,2026-12-25,db39ad7,final,5.3,0,-0.2,0,,10338,first build of release 1.2 (clean clone; empty build folder; THREADS=8; 92 min): die sized to 461 rows (257.58 x 128.79 um); after the global-route repair SS -38.7 ps and FF hold +3.3 ps; 0 router violations; ECO 315 to SLVT and 14 slower; flow's final SS hold -0.2 ps on an SRAM-launched path
+r12-1-signoff,2026-12-25,0cd7138,sign-off,5.4,0,-0.2,0,0,10338,make signoff --record in r12-1's clone: own checks pass but the reset X-check and its test (release 1.1's ID and flop name); SIGNOFF FAIL 26 passed: goals die_area_um2 33174 > 33100; hold SS -0.16 ps u_history_lo rd_out[124] to u_boxsum.u_history.word[124]; rebuilt (release 1.1's views); power 69.12 mW
+r12-2,2026-12-25,65190bd,final,8.5,0,2.0,0,,10422,release build (clean clone; empty build folder; THREADS=8; 88 min): CORE_ROWS 460 (die 257.04 x 128.52 um; 53.17%); SRAM_HOLD_EARLY_DERATE 0.80; 478 hold buffers on global routes; after that repair SS -20.0 ps and SS/FF hold +12.4/+5.4 ps; 0 router violations in 38.6 min (27.9 GB peak); ECO 112 to SLVT and 13 slower; final SS +8.5 ps; hold SS +9.6 TT +8.3 FF +2.0 ps
+r12-2-record,2026-12-25,27899f0,sign-off,8.5,0,2.0,0,0,10422,make signoff SIGNOFF_ARGS=--record in r12-2's clone: every own check passes (hold buffers 1719; 10422.0 um2; SRAM lead at FF 64.3 ps); SIGNOFF FAIL 28 passed: only rebuilt (the committed views were release 1.1's); goals 7 of 7 (power 69.23 mW); views and record committed as 3c4ab60
+r12-3,2026-12-25,6688960,final,8.5,0,2.0,0,,10422,second clean clone with an empty build folder at THREADS=8 (flow inputs of 65190bd); detailed routing held while r12-2's ran; make stage-checksums against r12-2: 22 of 22 stage files equal (1_synth.v to 6_final.gds and the four views)
+release-1.2,2026-12-25,3c4ab60,sign-off,8.5,0,2.0,0,0,10422,r12-3's clone brought to 3c4ab60: make signoff SIGNOFF_ARGS=--release; every own check passes; SIGNOFF PASS with the release bars (30 passed; rebuilt 4 of 4; goals 7 of 7; record 24 of 24); runs/handoff-excerpts.txt from this run
