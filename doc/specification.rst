@@ -271,9 +271,9 @@ the four pixels and refills from the head of the set FIFO.
 Output views
 ~~~~~~~~~~~~
 
-Release 1.2 is made as an ECO on release 1.1 and adds the VIEW register
-(interface specification, section "Result views"). Release 1.1 has no VIEW
-register and always gives the composite.
+Release 1.2 adds the VIEW register (interface specification, section
+"Result views"). Release 1.1 has no VIEW register and always gives the
+composite.
 
 The view replaces the blend's operands at stage 3, ahead of the blend weight
 multiplier, so the blend and the path from its multipliers to the output
