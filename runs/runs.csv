@@ -96,3 +96,4 @@ r12-2,2026-12-25,65190bd,final,8.5,0,2.0,0,,10422,release build (clean clone; em
 r12-2-record,2026-12-25,27899f0,sign-off,8.5,0,2.0,0,0,10422,make signoff SIGNOFF_ARGS=--record in r12-2's clone: every own check passes (hold buffers 1719; 10422.0 um2; SRAM lead at FF 64.3 ps); SIGNOFF FAIL 28 passed: only rebuilt (the committed views were release 1.1's); goals 7 of 7 (power 69.23 mW); views and record committed as 3c4ab60
 r12-3,2026-12-25,6688960,final,8.5,0,2.0,0,,10422,second clean clone with an empty build folder at THREADS=8 (flow inputs of 65190bd); detailed routing held while r12-2's ran; make stage-checksums against r12-2: 22 of 22 stage files equal (1_synth.v to 6_final.gds and the four views)
 release-1.2,2026-12-25,3c4ab60,sign-off,8.5,0,2.0,0,0,10422,r12-3's clone brought to 3c4ab60: make signoff SIGNOFF_ARGS=--release; every own check passes; SIGNOFF PASS with the release bars (30 passed; rebuilt 4 of 4; goals 7 of 7; record 24 of 24); runs/handoff-excerpts.txt from this run
+ci-1.2,2026-12-25,eef0ce4,CI,,,,,,,CI rehearsal of .ci/run in a clean clone with an empty HOME: passed in 17 min 47 s (bench; coverage; mutants; unit benches; reducer proof; flow through placement; early sign-off; own checks and their fault tests); 2dc85ee passed in 20 min 30 s beside two layout builds
