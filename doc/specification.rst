@@ -383,8 +383,9 @@ upsampler. What happens then depends on the next stripe:
   run without new input. The guide port keeps accepting the next stripe's first
   rows until ``u_pair_mem`` is full, and then holds ``guide_ready`` low. A
   drain costs five passes after the pass of the stripe's last row. With
-  compose in time, the next stripe's start word is accepted at most 5.5
-  passes and 120 core cycles after the last guide word.
+  compose in time and both clocks at their rated periods, the next stripe's
+  start word is accepted at most 5.5 passes and 120 core cycles after the last
+  guide word.
 
 A stripe starts only with the settings that the core took before its first
 pixel was accepted. A settings update that is pending when a stripe's first

@@ -654,9 +654,10 @@ Drain bound
 
 A settings update that is pending when a start word arrives makes the previous
 stripe drain alone, and the block specification bounds the start word's wait
-(section "Passes"). The testbench measures that wait at every stripe boundary
-where the start word waited for such a drain. It counts a boundary when all of
-the following hold:
+(section "Passes") at the rated clock periods. The testbench runs those
+periods only (1.0 ns and 2.5 ns), so no slower ``fabric_clk`` is checked. The
+testbench measures that wait at every stripe boundary where the start word
+waited for such a drain. It counts a boundary when all of the following hold:
 
 * the start word was offered before the last result word of the stripe before,
 * it was held at the port at an edge where the guide rate allowed a word,
