@@ -6,7 +6,7 @@ THREADS ?= 8
 SOLVE_MULTIPLIERS ?= 6
 export THREADS SOLVE_MULTIPLIERS
 
-.PHONY: all ci model cases checks check-tests unit formal signoff final-check final-clock-report scan-shift hold-budget clean
+.PHONY: all ci model edge-survey cases checks check-tests unit formal signoff final-check final-clock-report scan-shift hold-budget clean
 
 all: place
 
@@ -20,6 +20,11 @@ include flow/bench.mk
 model:
 	python3 model/test_model.py
 	python3 model/accuracy.py
+
+# Random dark-to-bright edges near the gray axis against the accuracy criterion (about 7 minutes on 12
+# processes; outside CI). Its output is kept in runs/edge-survey.txt.
+edge-survey:
+	python3 model/edge_survey.py 12000 12
 
 cases:
 	python3 tests/gen_cases.py
