@@ -137,6 +137,11 @@ These remain, each with its best figure and cause:
 * Power is 0.07 mW under the project's bound of 69.3 mW.
 * Hold at FF is met by 2.0 ps and the SRAM clock lead at FF by 4.3 ps over
   its 60 ps limit.
+* With six multipliers, high-contrast edges near the gray axis can exceed the
+  accuracy criterion's 99th percentile limit of 2 below a regularization of
+  256: about one edge in 17 at ``REG_MIN`` = 64, with a 99th percentile of up
+  to 6 and a largest error of 6, within the limit of 8 (block specification,
+  Accuracy; ``make edge-survey`` at 6625b06).
 * Two mutation survivors in the box-sum (``tail_closes`` and
   ``front_work_next``) are argued equivalent in the verification notes; no
   tool has proved them. Survivor 110 of the reducer is proved equivalent,

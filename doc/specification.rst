@@ -689,11 +689,45 @@ reg    matte  matte  a       a      matte  matte  a       a
 The criterion is a matte error of at most 2 at the 99th percentile of every
 test stripe and at most 8 on any pixel, at the bound and at every larger value
 of the sweep. With six multipliers, and with five, which use the same
-arithmetic, it holds from 64. Seven multipliers would allow a bound of 3, but
-``REG_MIN`` is 64 at every multiplier count.
+arithmetic, it holds from 64 over the sweep. Seven multipliers would allow a
+bound of 3, but ``REG_MIN`` is 64 at every multiplier count.
 
-Below the bound the error comes from dark-to-bright edges near the gray axis.
-Their covariance is close to rank one, so the cofactors are small differences
+Edges of high contrast near the gray axis, of the kind the sweep holds six of,
+can exceed the 99th percentile limit with six multipliers below 256, while
+every pixel stays within the limit of 8. Gray 38 against gray 240 at 64 gives 3
+at the 99th percentile and 3 at most, and gray 1 against gray 250 gives 4 and 5
+at 64 and 3 and 4 at 72. In the terms of ``two_color_edge`` in
+``model/accuracy.py`` they are ``((38, 38, 38), (240, 240, 240), 4.54 + pi,
+6.0, 3)`` and ``((1, 1, 1), (250, 250, 250), 3.46 + pi, 1.0, 2)``. With seven
+multipliers both give 2 at the 99th percentile and 2 at most.
+
+A survey of 12,000 random edges of that kind, each taken at one random
+regularization in each range below, gives the share that misses the criterion
+with six multipliers. Seven multipliers ran on every tenth edge and none missed
+it in any range, with a largest error of 3.
+
+==============  ===========  ============  =======  =======
+Regularization  Edges        Missed        Worst    Worst
+\                                          p99      max
+==============  ===========  ============  =======  =======
+64              12,000       712 (1/17)    6        6
+65 to 79        12,000       632 (1/19)    4        5
+80 to 95        12,000       141 (1/85)    3        4
+96 to 127       12,000       18 (1/667)    3        3
+128 to 191      12,000       10 (1/1200)   3        3
+192 to 255      12,000       0             2        3
+256 to 4096     12,000       0             2        3
+==============  ===========  ============  =======  =======
+
+The edges are dark gray 0 to 49 against bright gray 180 to 255 (half of them),
+or each channel 0 to 29 against 225 to 255, at any angle, an offset of -10 to
+10 pixels and a band of 2 to 6, a quarter of them with Gaussian noise of sigma
+up to 3. The survey is printed by ``model/edge_survey.py`` (``make
+edge-survey``), and the figures above are its run at commit 6625b06, kept in
+``runs/edge-survey.txt``.
+
+At small regularization the error comes from dark-to-bright edges near the
+gray axis. Their covariance is close to rank one, so the cofactors are small differences
 of large products, and the 18-bit cofactors of step 3 lose about
 log2(variance / reg) bits. Seven multipliers keep them at 35 bits, and only
 the 18-bit covariances limit the result. At large regularization the error
@@ -815,15 +849,14 @@ and branch coverage (at least 90% each) runs in CI.
 Synthesis of the frozen RTL, and the 2:1 outline whose core holds it at 53%
 (``build/rfc/reports/floorplan_size.txt`` of ``make floorplan``):
 
-==================================  ===================
-Synthesized standard-cell area      8,558.4 um2
-Macro area (5 x 1,404.5 + 3 x 351.1
-LEF outlines)                       8,075.8 um2
-Core area at 53%                    31,385.2 um2
-Core, width x height (460 rows)     252.72 x 124.20 um
-Die, width x height (2:1)           257.04 x 128.52 um
-Die area                            33,034.8 um2
-==================================  ===================
+==========================================================  ===================
+Synthesized standard-cell area                              8,558.4 um2
+Macro area (5 x 1,404.5 + 3 x 351.1 um2 of LEF outlines)    8,075.8 um2
+Core area at 53%                                            31,385.2 um2
+Core, width x height (460 rows)                             252.72 x 124.20 um
+Die, width x height (2:1)                                   257.04 x 128.52 um
+Die area                                                    33,034.8 um2
+==========================================================  ===================
 
 Size
 ----

@@ -156,6 +156,13 @@ Open (nothing is on `signoff/pending`):
   reset (it would need 512 x 512 stripes in the case files), and the held
   set's stability through a take is checked in the unit bench only, because
   the sign-off fails a bench that looks inside the design.
+- The accuracy criterion (matte error at most 2 at the 99th percentile of a
+  stripe) holds from `REG_MIN` = 64 over the accuracy sweep, but with six
+  multipliers about one high-contrast edge near the gray axis in 17 misses it
+  at 64, one in 85 from 80 to 95 and one in 1,200 from 128 to 191, at a 99th
+  percentile of up to 6; the largest error stayed at 6, within the limit of 8
+  (`make edge-survey` at 6625b06, runs/edge-survey.txt; `doc/specification.rst`,
+  Accuracy). No requirement sets an accuracy figure, and `REG_MIN` is unchanged.
 - Two mutation survivors in the box-sum (`tail_closes`,
   `front_work_next`) are argued equivalent in `doc/verification.rst`; no
   tool has proved them, and no unit test can see them. Survivor 110 of the
@@ -196,6 +203,7 @@ and Python 3 with NumPy, all on PATH, and the ASAP7 platform at
 | `make eco`, `make final`, `make gds`, `make views` | the back-end stages one at a time (`doc/backend.rst`) |
 | `make cases` | regenerates the bench's inputs from the bit-true model |
 | `make model` | the model's self-checks and the accuracy study |
+| `make edge-survey` | 12,000 random high-contrast edges against the accuracy criterion (about 7 minutes, outside CI; runs/edge-survey.txt) |
 
 `build/` may be a link to a cache folder. The run-time platform without the
 withdrawn macro is built into `build/platform/asap7` by
