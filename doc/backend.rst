@@ -199,13 +199,13 @@ what the routed tree keeps of it at FF. Each step was measured on the last two
 full passes, the tree stage's ``reports/macro_clock.txt`` against the clock
 report of the final database (signoff-3 and full pass 3):
 
-=====================================  =============  =============
-Step                                   Full pass 2    Full pass 3
-=====================================  =============  =============
-Tap picked below the target            0 to 15.6 ps   0 to 22.1 ps
-Lead lost from estimate to routed, SS  11.3 to 22.1   8.3 to 19.9
-Routed lead at FF over routed at SS    0.626 to 0.703 0.624 to 0.673
-=====================================  =============  =============
+=====================================  ===============  =============
+Step                                   Full pass 2      Full pass 3
+=====================================  ===============  =============
+Tap picked below the target            0 to 15.6 ps     0 to 22.1 ps
+Lead lost from estimate to routed, SS  11.3 to 22.1     8.3 to 19.9
+Routed lead at FF over routed at SS    0.626 to 0.703   0.624 to 0.673
+=====================================  ===============  =============
 
 The lead at FF is therefore at least ``0.624 (T - 22.1 - 22.1)`` for a
 target ``T`` at SS, and 60 ps at FF needs ``T >= 60 / 0.624 + 44.2 = 140.4``

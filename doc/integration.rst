@@ -170,7 +170,7 @@ Ports                                          Clock               Input delay  
 =============================================  ==================  =============  ==============  =====
 ``guide_*``, ``compose_*``, ``result_*``       ``core_clk``        400 ps         450 ps          func
 ``h*``                                         ``fabric_clk``      1.25 ns        1.25 ns         func
-resets, ``scan_in``, ``scan_out``             that of their       400 ps         450 ps          func
+resets, ``scan_in``, ``scan_out``              that of their       400 ps         450 ps          func
                                                registers
 every port but ``scan_en`` and ``test_mode``   that of its         400 ps         450 ps          shift
                                                registers

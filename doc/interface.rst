@@ -10,34 +10,34 @@ arithmetic) is in the block specification.
 Ports
 -----
 
-=================  =====  =====  ============  =============================================
-Port               Dir    Width  Clock         Timing (func)
-=================  =====  =====  ============  =============================================
-core_clk           in     1                    1.0 ns
-core_rst_n         in     1      async         asserted asynchronously, low active
-fabric_clk         in     1                    2.5 ns, asynchronous to core_clk
-fabric_rst_n       in     1      fabric_clk    low active, released synchronously
-guide_valid        in     1      core_clk      400 ps input delay
-guide_data         in     32     core_clk      400 ps input delay
-guide_ready        out    1      core_clk      450 ps output delay
-compose_valid      in     1      core_clk      400 ps input delay
-compose_data       in     32     core_clk      400 ps input delay
-compose_ready      out    1      core_clk      450 ps output delay
-result_valid       out    1      core_clk      450 ps output delay
-result_data        out    32     core_clk      450 ps output delay
-result_ready       in     1      core_clk      400 ps input delay
-hsel, htrans,      in            fabric_clk    1.25 ns input delay
+===================  =====  =====  ============  =============================================
+Port                 Dir    Width  Clock         Timing (func)
+===================  =====  =====  ============  =============================================
+core_clk             in     1                    1.0 ns
+core_rst_n           in     1      async         asserted asynchronously, low active
+fabric_clk           in     1                    2.5 ns, asynchronous to core_clk
+fabric_rst_n         in     1      fabric_clk    low active, released synchronously
+guide_valid          in     1      core_clk      400 ps input delay
+guide_data           in     32     core_clk      400 ps input delay
+guide_ready          out    1      core_clk      450 ps output delay
+compose_valid        in     1      core_clk      400 ps input delay
+compose_data         in     32     core_clk      400 ps input delay
+compose_ready        out    1      core_clk      450 ps output delay
+result_valid         out    1      core_clk      450 ps output delay
+result_data          out    32     core_clk      450 ps output delay
+result_ready         in     1      core_clk      400 ps input delay
+hsel, htrans,        in            fabric_clk    1.25 ns input delay
 hwrite, haddr,
 hsize, hburst,
 hprot, hwdata,
 hready
-hrdata, hreadyout, out           fabric_clk    1.25 ns output delay
+hrdata, hreadyout,   out           fabric_clk    1.25 ns output delay
 hresp
-scan_en            in     1                    0 in func, 1 in scan shift
-test_mode          in     1                    0 in func, 1 in scan shift
-scan_in            in     16     shift only
-scan_out           out    16     shift only
-=================  =====  =====  ============  =============================================
+scan_en              in     1                    0 in func, 1 in scan shift
+test_mode            in     1                    0 in func, 1 in scan shift
+scan_in              in     16     shift only
+scan_out             out    16     shift only
+===================  =====  =====  ============  =============================================
 
 Every input is registered at the port. Every output comes from a register,
 except ``guide_ready`` and ``compose_ready``, which are also cleared by the

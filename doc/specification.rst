@@ -868,23 +868,23 @@ gives each logic cell of the flat netlist to the unit of the nearest register
 or macro input that it feeds (the netlist keeps the register names, not the
 hierarchy). The design is neither padded nor cut to reach a figure.
 
-======================  ========  ===========  ======================================================
-Unit                    Planned   Synthesized  Reason for the difference
-======================  ========  ===========  ======================================================
-Solve engine            22,000    23,830       six multipliers at about 1,600 cells each, as planned,
-                                               with the cofactor adders and the window registers
-Product and box-sum     12,000    19,309       4,844 flops: the 9-deep delay line of 17 terms at the
-                                               growth width and the running sums
-Compositor              4,000     12,826       the 16-entry coefficient set FIFO (1,552 flops) and
-                                               seven small multipliers (three matte products, the
-                                               blend weight and three blends)
-Normalizer              3,000     2,862
-Upsampler               3,000     1,948
-Reducer, stream buffers 2,500     1,945
-Registers, settings,    1,500     1,941
+========================  ========  ===========  ======================================================
+Unit                      Planned   Synthesized  Reason for the difference
+========================  ========  ===========  ======================================================
+Solve engine              22,000    23,830       six multipliers at about 1,600 cells each, as planned,
+                                                 with the cofactor adders and the window registers
+Product and box-sum       12,000    19,309       4,844 flops: the 9-deep delay line of 17 terms at the
+                                                 growth width and the running sums
+Compositor                4,000     12,826       the 16-entry coefficient set FIFO (1,552 flops) and
+                                                 seven small multipliers (three matte products, the
+                                                 blend weight and three blends)
+Normalizer                3,000     2,862
+Upsampler                 3,000     1,948
+Reducer, stream buffers   2,500     1,945
+Registers, settings,      1,500     1,941
 crossings, top level
-Total synthesized       48,000    64,661
-======================  ========  ===========  ======================================================
+Total synthesized         48,000    64,661
+========================  ========  ===========  ======================================================
 
 The plan's remaining 4,000 cells were for placement buffers, the clock tree
 and 800 hold buffers at the macro inputs. The layout adds about 25,000 cells

@@ -1,5 +1,5 @@
 Full pass 1: the committed flow from synthesis to GDS, and the whole sign-off
-===========================================================================
+=============================================================================
 
 Flow of commits b86caac to the commit that adds this record, from an empty
 build folder: synthesis with the early column-sum controls, floorplan,

@@ -8,15 +8,15 @@ the die around it, with its 2.16 um margin, was 254.88 x 129.60 um, 1.967:1.
 ``2 n h + 2 m`` wide and ``n h`` high, and ``n`` = 460 brings the core nearest
 the 53% target (Feldkirch-RFC floorplan and placement, Outline).
 
-=======================  =====================  =====================
-Figure                   Full pass 2            Full pass 3
-=======================  =====================  =====================
-Core                     250.56 x 125.28 um     252.72 x 124.20 um
-Die                      254.88 x 129.60 um     257.04 x 128.52 um
-Die area                 33,032.4 um2           33,034.8 um2
-Die aspect               1.967                  2.000
-Utilization at floorplan 53.0 %                 53.00 %
-=======================  =====================  =====================
+=========================  =====================  =====================
+Figure                     Full pass 2            Full pass 3
+=========================  =====================  =====================
+Core                       250.56 x 125.28 um     252.72 x 124.20 um
+Die                        254.88 x 129.60 um     257.04 x 128.52 um
+Die area                   33,032.4 um2           33,034.8 um2
+Die aspect                 1.967                  2.000
+Utilization at floorplan   53.0 %                 53.00 %
+=========================  =====================  =====================
 
 The netlist is the frozen one (64,661 standard cells, 8,558.4 um2), and
 every setting but the outline is that of full pass 2. The pass ran in the

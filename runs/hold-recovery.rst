@@ -101,16 +101,16 @@ netlist before the global-route repair (``scripts/hold_margin.py`` on
 ``hold_slacks_placement.txt`` and ``hold_slacks_global_route.txt`` of
 hold-1a):
 
-=====================================  ==============  ==============
-Endpoints taken                        below 40 ps     below 15 ps
-=====================================  ==============  ==============
-Endpoints                              14,561          1,358
-Change, least                          -24.2 ps        -14.7 ps
-Change, 0.1% / 1% / 5%                 -19.2 / -5.7    -13.5 / -8.9
-                                       / -0.9 ps       / -4.0 ps
-Change, median                         +0.5 ps         +1.0 ps
-Below 0 ps on global routes            11 (least -7.5 ps)
-=====================================  ==============  ==============
+=====================================  ====================  ==============
+Endpoints taken                        below 40 ps           below 15 ps
+=====================================  ====================  ==============
+Endpoints                              14,561                1,358
+Change, least                          -24.2 ps              -14.7 ps
+Change, 0.1% / 1% / 5%                 -19.2 / -5.7          -13.5 / -8.9
+                                       / -0.9 ps             / -4.0 ps
+Change, median                         +0.5 ps               +1.0 ps
+Below 0 ps on global routes            11 (least -7.5 p      s)
+=====================================  ====================  ==============
 
 Endpoints under a given margin on the global routes, before repair, in
 hold-1a (all endpoints, and those on ``SI``):
@@ -130,20 +130,20 @@ Links inside one leaf lie between 15 and 20 ps on global routes, so the
 25 ps margin of release 1.0.1 would now repair about 11,700 endpoints,
 where 10 ps leaves 256 and 15 ps 984.
 
-=====================================  ==============  ==============  ==============
-Global route                           release 1.0.1   hold-1a         hold-1b
-=====================================  ==============  ==============  ==============
-``ROUTE_HOLD_MARGIN``                  25 ps           10 ps           15 ps
-Wire length                            555,056 um      561,533 um      561,533 um
-SS setup before repair                 -70.1 ps        -75.9 ps        -75.9 ps
-SS setup after repair (TNS)            -28.0 ps (-788) -32.6 ps        -33.0 ps
-                                                       (-1,366)        (-1,688)
-FF hold before repair                  -9.3 ps         -7.5 ps         -7.5 ps
-FF hold after repair                   +16.0 ps        +3.4 ps         +6.9 ps
-Endpoints repaired, buffers            3,406, 3,301    320, 331        1,113, 1,144
-Hold buffers so far                    20,489          1,508           2,321
-Overflow                               none            none            none
-=====================================  ==============  ==============  ==============
+=====================================  ================  ==============  ==============
+Global route                           release 1.0.1     hold-1a         hold-1b
+=====================================  ================  ==============  ==============
+``ROUTE_HOLD_MARGIN``                  25 ps             10 ps           15 ps
+Wire length                            555,056 um        561,533 um      561,533 um
+SS setup before repair                 -70.1 ps          -75.9 ps        -75.9 ps
+SS setup after repair (TNS)            -28.0 ps (-788)   -32.6 ps        -33.0 ps
+                                                         (-1,366)        (-1,688)
+FF hold before repair                  -9.3 ps           -7.5 ps         -7.5 ps
+FF hold after repair                   +16.0 ps          +3.4 ps         +6.9 ps
+Endpoints repaired, buffers            3,406, 3,301      320, 331        1,113, 1,144
+Hold buffers so far                    20,489            1,508           2,321
+Overflow                               none              none            none
+=====================================  ================  ==============  ==============
 
 Both builds lie far under the budget of 10,000. hold-1a went on to detailed
 routing; hold-1b was stopped at global route, since it differs from hold-1a

@@ -1,5 +1,5 @@
 Release 1.2: the builds, the record and the release run
-======================================================
+=======================================================
 
 Release 1.2 is the RTL of release 1.1 with the VIEW register and the four
 mends of the settings handshake and the readies (design review, section
