@@ -97,3 +97,4 @@ r12-2-record,2026-12-25,27899f0,sign-off,8.5,0,2.0,0,0,10422,make signoff SIGNOF
 r12-3,2026-12-25,6688960,final,8.5,0,2.0,0,,10422,second clean clone with an empty build folder at THREADS=8 (flow inputs of 65190bd); detailed routing held while r12-2's ran; make stage-checksums against r12-2: 22 of 22 stage files equal (1_synth.v to 6_final.gds and the four views)
 release-1.2,2026-12-25,3c4ab60,sign-off,8.5,0,2.0,0,0,10422,r12-3's clone brought to 3c4ab60: make signoff SIGNOFF_ARGS=--release; every own check passes; SIGNOFF PASS with the release bars (30 passed; rebuilt 4 of 4; goals 7 of 7; record 24 of 24); runs/handoff-excerpts.txt from this run
 ci-1.2,2026-12-25,eef0ce4,CI,,,,,,,CI rehearsal of .ci/run in a clean clone with an empty HOME: passed in 17 min 47 s (bench; coverage; mutants; unit benches; reducer proof; flow through placement; early sign-off; own checks and their fault tests); 2dc85ee passed in 20 min 30 s beside two layout builds
+ci-1.2a,2026-12-25,5564b41,CI,,,,,,,CI rehearsal of .ci/run in a clean clone with an empty HOME: passed in 24 min 51 s; 688e475 passed in 19 min 1 s; the design and flow inputs are those of eef0ce4

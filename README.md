@@ -139,8 +139,8 @@ Closed:
   (runs/release-1.1.rst, runs/release-1.0.1.rst).
 - CI: bench, coverage and mutants, unit benches, the reducer's proof, the flow
   through placement, early sign-off, and the project's own checks with their
-  fault tests (17 min 47 s in a clean clone at eef0ce4, run
-  ci-1.2).
+  fault tests (24 min 51 s in a clean clone at 5564b41, run ci-1.2a;
+  17 min 47 s at eef0ce4, run ci-1.2).
 
 Open (nothing is on `signoff/pending`):
 
